@@ -47,6 +47,8 @@ every cycle in which valid is high at the clock edge.
   an init request flushes later is counted in ``CNT_DROP`` as well, so
   ``CNT_IN + CNT_DROP`` exceeds the beats sent by the number flushed.
 - While ``rst_n`` is low, beats are ignored and not counted.
+- ``llr_tdata`` holds the last beat's value between beats, and is zero after
+  the core reset until the first beat.
 - Each accepted symbol gives exactly one LLR beat, in order, unless it is
   flushed. The last symbol of a burst gives its beat only after the next
   symbol is decided.
@@ -75,6 +77,7 @@ byte  content
 - A header with done clear and a nonzero hop count is forwarded with the hop
   count less one, and the packet is not executed.
 - A packet with done set is forwarded unchanged.
+- ``ring_out_data`` is zero in every cycle in which ``ring_out_valid`` is low.
 - A packet cut short by a gap is forwarded as far as it came and not
   executed.
 - While ``ring_rst_n`` is low, ``ring_out_valid`` is low and input bytes are

@@ -1,0 +1,224 @@
+Design review
+=============
+
+The plan was worked through by concrete cases: ordinary traffic, limits and
+mode changes, timing budgets at the slow corner, and area against the
+floorplan. Each row below is a fault that a case showed, with the fix now in
+the specification and the test or run that covers it. The results of those
+runs are recorded in runs/.
+
+Pipeline and area
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - DR-1
+     - Three vectoring iterations in one stage chain their signs, about 2.4 to
+       2.7 ns each at the slow corner, so 7.9 to 9.0 ns with register overhead
+       against 7.13 ns.
+     - high
+     - At most two iterations a stage. The quadrant fold shares the first
+       stage with iteration 0, which needs no sign.
+     - Stage report after placement and at sign-off.
+   * - DR-2
+     - A lane stage with the subtract, Booth select, three carry-save levels
+       and the 20-bit add takes 7.2 to 8.0 ns, while a lone sum stage is under
+       half the period. Sending r from the front end to the far channel adds
+       1.1 ns.
+     - high
+     - Squares cross the first lane register in carry-save form. Each bank
+       registers its own copy of r, d and SHIFT at the read.
+     - Stage report, each lane stage.
+   * - DR-3
+     - An LLR stage with the subtract, a 22 by 8 product and a 30-bit add takes
+       6.7 to 8.3 ns, and the rounding and saturation stage alone is 3.1 to
+       3.5 ns.
+     - high
+     - The product crosses its register in carry-save form, with the rounding
+       constant as one more row.
+     - Stage report. Bench run ``extremes`` (SCALE 0, 1, 255, both saturation
+       limits).
+   * - DR-13
+     - The slicer with the address broadcast, and a lone lane sum, are under
+       half the period.
+     - medium
+     - The slicer takes the last CORDIC iteration. The lane sum joins the 4:2
+       merge.
+     - Stage report.
+   * - DR-9
+     - The limit ``cells = 62000`` lets the synthesized netlist reach 1.5 times
+       that, three times the planned 31,000.
+     - high
+     - Not changed. The key is a ceiling on the synthesized netlist, set at
+       twice the estimate because synthesis settings alone move the count by
+       half. The planned size is held by the placed-cell count and the choice
+       of LANES.
+     - Placed-cell count at the first placement, recorded in runs/ with the
+       LANES decision.
+   * - DR-12
+     - About 3,000 scan flops alone are 190,000 um2, so 380,000 um2 of cells
+       was low, and a 150 um channel would run at 63 to 88 % density.
+     - medium
+     - Outline and channels re-derived from the first synthesis (floorplan
+       note).
+     - Utilization of the L at the first floorplan, channel density at the
+       first placement.
+
+Update loop and table
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - DR-4
+     - Back-to-back symbols with the same context: c' passed through an update
+       register before the next read register, two register steps where one
+       cycle is required.
+     - high
+     - No update register. c' goes from the read register straight into
+       A_DIN and the bypass mux, one single-cycle path inside the channel.
+     - Bench run ``same_context``. Stage report lists the read-register path.
+   * - DR-5
+     - A re-init in mid-traffic: a pending write-back meets an init write on
+       the single port, and a symbol held across the init is bypassed with a
+       stale c'.
+     - high
+     - An init request flushes the input register through the context unit,
+       cancels the pending write-back and bypass, and fills from the next
+       slot.
+     - Bench run ``reinit``, whole table read back and compared after the
+       fill.
+   * - DR-14
+     - A central init unit sends 448 bits of nominal points to the banks, 112
+       of them through one channel exit.
+     - high
+     - The four magnitudes are broadcast, and each bank builds its own points
+       by sign and swap.
+     - Bench run ``reinit``.
+   * - DR-10
+     - SRAM input hold is about 1.05 ns at the slow corner and 0.4 ns at the
+       fast one. With balanced clocks, about 470 inputs need a delay cell in
+       the densest area.
+     - medium
+     - SRAM clocks are scheduled early against their channel's registers,
+       sized from the hold and setup reports.
+     - Hold at both corners and the hold-buffer count of the first routed
+       run.
+   * - DR-11
+     - A 60 um gap between P2 and P3 was the only exit of P3's channel, about
+       124 to 230 nets against about 150 vertical tracks.
+     - medium
+     - P2 flush west under P0 and P1, P3 flush east, and a corridor between
+       them onto which every channel opens.
+     - Global-route overflow of the first routed run. Floorplan check in CI.
+
+Clocks, resets and settings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - DR-6
+     - A core reset alone, or power-on with the ring up first: the shadow
+       settings return to defaults and the fill uses them while the ring still
+       reads back the programmed values.
+     - medium
+     - The ring re-applies whenever the core reports itself not configured,
+       and the fill starts only after the shadow registers are loaded.
+     - Bench run ``core_reset`` (mid-traffic, non-default settings, both
+       power-on orders).
+   * - DR-7
+     - A core reset during a counter snapshot tears the 32-bit value under the
+       ring clock.
+     - medium
+     - Snapshot registers take no reset. The ring copies the whole set on one
+       edge after the synchronized acknowledge, and the core acknowledges
+       again after a reset.
+     - Bench run ``snapshot_reset``, a core reset in each cycle of the
+       handshake.
+   * - DR-8
+     - The last symbol of a burst stays held, so an apply in a gap gave it the
+       new shift and scale with the old thresholds, undefined in the plan.
+     - medium
+     - Each setting is read at one stage. An apply in a gap has a fixed
+       outcome, and in mid-burst each symbol takes the old or the new value of
+       each setting.
+     - Bench run ``apply`` (gap bit-exact, mid-burst old or new).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - R2-1
+     - The LLR sign and binary point were not defined. For an outer radius of
+       100 the LLR difference is about 42,900 lane units, so an integer scale
+       saturates every LLR, and either subtraction order passes a bit-exact
+       test against a model written from the same plan.
+     - high
+     - The specification now fixes m1 - m0 (positive favours 0), a right
+       shift of 18 after the product, and saturation to -31..+31.
+     - Bench run ``extremes``. The decoder's convention is an integration
+       item.
+   * - R2-2
+     - A ring reset during an apply clears the ring's settings while the
+       core's copy is already under way, so the shadow registers take a mix.
+     - high
+     - The crossing is driven from holding registers that take no reset and
+       load only while no apply is outstanding. Each reset lasts at least
+       160 ns.
+     - Bench run ``reset_both`` (a ring reset in each cycle of an apply).
+   * - R2-3
+     - The core reset ends while the ring is still in reset, so the ring never
+       sees it and never re-applies, and the fill never starts.
+     - high
+     - The core reports a "configured" level, cleared by its reset and set by
+       the first copy. The ring applies whenever it sees it low.
+     - Bench run ``core_reset`` (both power-on orders).
+   * - R2-4
+     - An apply and an init request during a running fill leave the table
+       with old points in the first contexts and new ones in the rest.
+     - medium
+     - An apply or an init request during a fill restarts it at context 0.
+     - Bench run ``fill``.
+   * - R2-5
+     - The first symbol after a reset or a flush has no preceding decision,
+       and three readings give different LLR counts and table updates.
+     - medium
+     - The preceding decision is 0 after a reset and after every flush. The
+       first symbol gives its LLRs and updates the table.
+     - Bench run ``fill`` and the model.
+   * - R2-6
+     - The seven core scan chains were budgeted against the asynchronous ring
+       clock, so no hold path was reported from ``scan_in`` to the first flop.
+     - medium
+     - In mode ``shift`` both clocks are 40 ns, synchronous and in phase, and
+       every scan port is timed against its chain's clock.
+     - Sign-off timing in mode ``shift``: every scan port has a setup and a
+       hold path.
