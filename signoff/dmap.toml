@@ -1,0 +1,54 @@
+include = "signoff/dmap.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/dmap/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dmap/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dmap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmap_shift.sdc"]
+
+[timing]
+max_delay_ns = 40.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own dmap_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_apply", "u_ring_node.request_init", "u_ring_node.request_snapshot", "u_ring_node.request_table"]
+reason = "ring requests pass a two-flop dmap_sync into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_apply", "u_ring_node.acknowledge_init", "u_ring_node.acknowledge_snapshot", "u_ring_node.acknowledge_table", "u_ring_node.fill_status", "u_ring_node.configured", "u_ring_node.table_request"]
+reason = "core acknowledges and status levels pass a two-flop dmap_sync into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_*", "u_ring_node.table_context", "u_ring_node.table_point"]
+reason = "the apply holding registers and the table address stay stable while their request is outstanding, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_*", "u_ring_node.table_word"]
+reason = "the counter snapshot and the table word take no reset, and the ring copies them only after the synchronized acknowledge"
+
+# POWER
+[power]
+workload = "test=workload"
