@@ -187,57 +187,96 @@ Pipeline
 A slot is two core cycles. A free-running phase bit, cleared by the core
 reset, marks them. Every SRAM read is in the first cycle of a slot and every
 SRAM write in the second, so a read never meets a write on the single port.
-A symbol that reaches the first stage in the second cycle of a slot waits one
-cycle.
+The input register takes every beat. An accepted beat moves on at the end of
+the second cycle of a slot, so a beat that lands in the input register at the
+end of a second cycle waits there for one cycle.
 
 Every main-pipeline stage must have its worst register-to-register path
 between 3.68 ns and 7.35 ns at the slow corner. We therefore fold transport
-into logic stages and add no register that only carries data.
+into logic stages and add no register that only carries data. A register of
+the main pipeline is named ``sNN_``, where NN is the number of edges after
+the input register at which it loads at full rate, without the wait. The
+valid bits follow the same names.
 
-======  ==========================================================
-edge    stage
-======  ==========================================================
-0       input register (``sym_tvalid``, ``sym_tdata``)
-0-1     slot alignment, waits one cycle in the second phase
-1-5     quadrant fold and iteration 0, then two iterations a stage
-5-6     last iteration and the slicer, decision register
-+2      decision of the next symbol, context address issued to the
-        SRAMs at the start of a slot (address latch of the SRAM)
-+1      read registers of all 16 points, bank copies of r, d, shift
-+1      lanes: differences and squares in carry-save form
-+1      lanes: 4:2 merge and the 21-bit sum
-+2      per-bit minima and LLR differences
-+1      carry-save product with the rounding row
-+1      carry-propagate add, saturation and the LLR register
-======  ==========================================================
+======  ===========================  ==========================================
+edge    registers                    work before the edge
+======  ===========================  ==========================================
+0       ``s00_data``, ``s00_valid``  input register, from the ports
+1       ``s01_cordic_*``             quadrant fold, iterations 0 and 1
+2       ``s02_cordic_*``             iterations 2 and 3
+3       ``s03_cordic_*``             iterations 4 and 5
+4       ``s04_cordic_*``             iterations 6 and 7
+5       ``s05_point``,               iterations 8 and 9, slicer (THRESHOLD);
+        ``s05_decision``             the two decision registers load in turn
+8       SRAM address latch           context ``{d(n-1), d(n+1)}`` from the
+                                     decision registers to the eight banks
+9       ``s09_read_point``,          read registers with the bypass, bank
+        ``s09_bank_*``               copies of r, d and SHIFT
+10      ``s10_square_*``             differences, squares in carry-save form
+11      ``s11_distance``             4:2 merge and the 21-bit sum
+12      ``s12_fixed_*``              first two levels of the per-bit minima
+13      ``s13_difference``           last level of minima, ``m1 - m0``
+14      ``s14_product``              carry-save product with the rounding row
+                                     (SCALE), carry out of the 18 fraction bits
+15      ``s15_llr``, ``s15_valid``   add of the integer bits, saturation; these
+                                     drive ``llr_tdata`` and ``llr_tvalid``
+======  ===========================  ==========================================
 
-At full rate the next decision comes two cycles after the current one, so the
-latency from input register to LLR register is about 17 cycles, within the
-specification's 24. The stage report (``make stages``) gives the measured
-worst path of each stage.
+The decision of symbol n+1 loads at edge 7 of symbol n, so the context of n
+is complete there, and the SRAM latches it at edge 8 as the first cycle of a
+slot ends. The two decision registers keep symbol n in place while n+1 is
+decided, so the lookup needs no register of its own. Iteration 9 is folded
+into the slicer: y9 lies within -11 to 11 for every 8-bit input, so the
+iteration moves x9 by the sign of y9 alone and z9 by 5, and the slicer compares
+both outcomes at once.
+
+The latency from the input register to the LLR register is 15 cycles for a
+beat that enters the input register at the end of a first cycle of a slot,
+and 16 cycles for one that waits. At full rate every beat of a burst has the
+same phase, so the latency is fixed for the burst. This holds while the next
+beat follows after two cycles, because symbol n is looked up only when n+1
+is decided. The stage report (``make stages``) gives the measured worst path
+of each stage.
 
 Update loop
 ~~~~~~~~~~~
 
-For symbol n looked up at edge 2k:
+For symbol n looked up at edge 2k (edge 8 above):
 
 =======  =========================================================
 edge     action
 =======  =========================================================
 2k       SRAM read of context(n)
 2k+1     read registers take all 16 points, bank copies of r(n),
-         d(n) and SHIFT load
+         d(n) and SHIFT load, and the write-back address is kept
 2k+2     SRAM read of context(n+1), c' formed from the read register
          into A_DIN and the bypass mux
-2k+3     bank d(n)/2 writes c'; the read registers of n+1 take c' in
-         place of point d(n) when context(n+1) equals context(n)
+2k+3     bank d(n)/2 writes c' with its bit mask; the read registers
+         of n+1 take c' in place of point d(n) when context(n+1)
+         equals context(n)
 =======  =========================================================
 
 The update datapath is replicated for each point inside its bank, and there
 is no update register. The read register, the update and the bypass mux form
 one register-to-register path inside one channel. The read registers of n
 are not reloaded before 2k+3, and we time the path as an ordinary single-cycle
-path with no exception.
+path with no exception. Only the bypass enable, which carries the context
+comparison, and the write-back enable are broadcast. Each bank compares d(n)
+with its own points.
+
+The second cycle of a slot carries at most one of these, in this order:
+
+- a fill write, one context in all eight banks with both points,
+- the write-back of the symbol looked up in the slot before,
+- a table read-back, as a read of all eight banks. The read registers of a
+  lookup have taken their data at the same edge, and the next lookup read
+  replaces the macro output only at the following edge, so the read-back
+  data is taken from the macro output in the cycle after the read.
+
+An init request cancels every write-back that has not been written by the
+end of its cycle, together with its bypass. Lookups that were already read
+still give their LLRs. A table read-back waits while a fill is pending or
+running, including the wait for configuration after a core reset.
 
 Clocks, resets and crossings
 ----------------------------
