@@ -80,8 +80,8 @@ byte  content
 - ``ring_out_data`` is zero in every cycle in which ``ring_out_valid`` is low.
 - A packet cut short by a gap is forwarded as far as it came and not
   executed.
-- While ``ring_rst_n`` is low, ``ring_out_valid`` is low and input bytes are
-  ignored.
+- While ``ring_rst_n`` is low, and on the first two ring edges after it rises,
+  ``ring_out_valid`` is low and input bytes are ignored.
 
 Registers
 ~~~~~~~~~
@@ -187,6 +187,9 @@ return to idle before the ring leaves reset.
 - A core reset during a snapshot or table read makes the core acknowledge
   again after the reset, and the ring copies only on an acknowledge, so the
   result is never torn.
-- No port accepts a transfer while the logic behind it is in reset. The first
-  cycle after a reset ends accepts a transfer: a ring byte at once, and a
-  symbol once the core is configured and filled.
+- No port accepts a transfer while the logic behind it is in reset. A reset
+  ends two clock edges after its pin rises, when its synchronizer releases.
+  The first ring cycle after that accepts a ring byte. Symbol beats on the
+  first two core edges after ``rst_n`` rises are ignored and not counted, and
+  later beats are dropped and counted until the core is configured and
+  filled.
