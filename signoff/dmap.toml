@@ -52,3 +52,10 @@ reason = "the counter snapshot and the table word take no reset, and the ring co
 # POWER
 [power]
 workload = "test=workload"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains by placement; scan_out, tied low in the RTL, is driven by the last flop of its chain"

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold), from the flow's own reports unless the row
+says sign-off. Cells are placed standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - P1 first placement
+     - ee4a0be
+     - detailed placement
+     - -0.765
+     - -11.96
+     - -0.082 (ideal clocks)
+     - not routed
+     - not routed
+     - 47,573
+     - 617,342 cells, 745,444 SRAM
