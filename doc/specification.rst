@@ -216,9 +216,9 @@ edge    registers                    work before the edge
 11      ``s11_distance``             4:2 merge and the 21-bit sum
 12      ``s12_fixed_*``              first two levels of the per-bit minima
 13      ``s13_difference``           last level of minima, ``m1 - m0``
-14      ``s14_product``              carry-save product with the rounding row
+14      ``s15_product``              carry-save product with the rounding row
                                      (SCALE), carry out of the 18 fraction bits
-15      ``s15_llr``, ``s15_valid``   add of the integer bits, saturation; these
+15      ``s16_llr``, ``s16_valid``   add of the integer bits, saturation; these
                                      drive ``llr_tdata`` and ``llr_tvalid``
 ======  ===========================  ==========================================
 
@@ -230,9 +230,9 @@ into the slicer: y9 lies within -11 to 11 for every 8-bit input, so the
 iteration moves x9 by the sign of y9 alone and z9 by 5, and the slicer compares
 both outcomes at once.
 
-The latency from the input register to the LLR register is 15 cycles for a
-beat that enters the input register at the end of a first cycle of a slot,
-and 16 cycles for one that waits. At full rate every beat of a burst has the
+With 16 lanes the latency from the input register to the LLR register is 15
+cycles for a beat that enters the input register at the end of a first cycle
+of a slot, and 16 cycles for one that waits. At full rate every beat of a burst has the
 same phase, so the latency is fixed for the burst. This holds while the next
 beat follows after two cycles, because symbol n is looked up only when n+1
 is decided. The stage report (``make stages``) gives the measured worst path
@@ -270,13 +270,63 @@ The second cycle of a slot carries at most one of these, in this order:
 - the write-back of the symbol looked up in the slot before,
 - a table read-back, as a read of all eight banks. The read registers of a
   lookup have taken their data at the same edge, and the next lookup read
-  replaces the macro output only at the following edge, so the read-back
-  data is taken from the macro output in the cycle after the read.
+  replaces the macro output only at the following edge. Each bank captures
+  the requested half of its word beside the macro at that edge, and the
+  point is selected from those registers one cycle later, so no macro output
+  crosses the die.
 
 An init request cancels every write-back that has not been written by the
 end of its cycle, together with its bypass. Lookups that were already read
 still give their LLRs. A table read-back waits while a fill is pending or
 running, including the wait for configuration after a core reset.
+
+Eight lanes
+~~~~~~~~~~~
+
+The parameter ``LANES`` of ``dmap`` is 16 or 8, and any other value stops
+elaboration. The block is built with 8 lanes, the size that comes nearest the
+planned 31,000 placed cells (run record L1), so the stage table below is the
+one the stage report uses. With 8 lanes, lane j measures point 2j in the first cycle of a
+slot and point 2j+1 in the second. Both points are held in bank j, so a lane
+reads only the read registers and the copy of r of its own bank, and no read
+data leaves its channel. The read registers of a symbol hold from edge 9 to
+edge 11, which covers both cycles. Throughput stays at one symbol a slot, and
+the LLRs are the same as with 16 lanes.
+
+The two points of a lane differ only in label bit 0. The max-log unit
+therefore reduces the eight points with bit 0 clear at edge 12 and the other
+eight at edge 13, and its last level joins the two halves. Edges 0 to 9 are
+the same as with 16 lanes.
+
+======  ====================================  ======================================
+edge    registers                             work before the edge
+======  ====================================  ======================================
+10, 11  ``s10_square_*``                      differences and carry-save squares of
+                                              point 2j, then of point 2j+1
+11, 12  ``s11_distance``                      4:2 merge and the 21-bit sum of point
+                                              2j, then of point 2j+1
+12      ``s12_fixed_10``, ``s12_fixed_20``,   first two levels of minima over the
+        ``s12_fixed_30``                      points with label bit 0 clear
+13      ``s13_fixed_10``, ``s13_fixed_20``,   the same over the points with bit 0
+        ``s13_fixed_30``                      set
+14      ``s14_difference``, ``s14_valid``     last level of minima across both
+                                              halves, ``m1 - m0``
+15      ``s15_product``                       carry-save product with the rounding
+                                              row (SCALE)
+16      ``s16_llr``, ``s16_valid``            add of the integer bits, saturation
+======  ====================================  ======================================
+
+- A lane register loads twice a slot and is named after its first load.
+- The s12 registers hold until edge 14, so the last level reads both halves
+  over an ordinary single-cycle path from edge 13.
+- Stages 12 and 13 each hold two levels of minima, and stage 14 holds one
+  level and the subtraction, as stages 12 and 13 do with 16 lanes. Stage 10
+  gains the 2:1 select of the centroid.
+- The LLR registers are named by their 8-lane edges, so with 16 lanes
+  ``s15_product`` loads at edge 14 and ``s16_llr`` at edge 15.
+
+The latency is 16 cycles, or 17 for a beat that waits at the input. The
+update loop and the table port are the same as with 16 lanes.
 
 Clocks, resets and crossings
 ----------------------------

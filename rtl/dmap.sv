@@ -1,6 +1,6 @@
 // Conditional-mean 16APSK soft demapper with its register ring node.
 module dmap #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,8 +22,8 @@ module dmap #(
   output logic [7:0]  scan_out
 );
 
-  if (LANES != 16) begin : g_lanes_check
-    $fatal(1, "dmap supports LANES = 16 only");
+  if (LANES != 16 && LANES != 8) begin : g_lanes_check
+    $fatal(1, "dmap supports LANES = 16 or 8 only");
   end
 
   // RESETS
@@ -65,6 +65,7 @@ module dmap #(
   logic [7:0]  table_context;
   logic [3:0]  table_point;
   logic        table_done;
+  logic        table_capture;
   logic [27:0] table_data;
   logic        slot_end;
 
@@ -215,13 +216,14 @@ module dmap #(
     .writeback_enable (writeback_enable),
     .bypass_enable    (bypass_enable),
     .s09_valid        (s09_valid),
+    .table_capture    (table_capture),
     .table_done       (table_done)
   );
 
   // BANKS
   logic [15:0][27:0] s09_read_point;
   logic [7:0][15:0]  s09_bank_point;
-  logic [15:0][27:0] read_point;
+  logic [7:0][27:0]  table_word;
 
   for (genvar j = 0; j < 8; j++) begin : g_bank
     dmap_bank #(.INDEX(j)) u_bank (
@@ -243,19 +245,24 @@ module dmap #(
       .mag_outer15_q    (mag_outer15_q),
       .s09_read_point   (s09_read_point[2 * j +: 2]),
       .s09_bank_point   (s09_bank_point[j]),
-      .read_point       (read_point[2 * j +: 2])
+      .table_capture    (table_capture),
+      .table_half       (table_point[0]),
+      .table_word       (table_word[j])
     );
   end
 
   // TABLE READ-BACK DATA
-  assign table_data = read_point[table_point];
+  assign table_data = table_word[table_point[3:1]];
 
   // LANES
   logic              s10_valid;
   logic              s11_valid;
   logic              s12_valid;
   logic              s13_valid;
-  logic [15:0][20:0] s11_distance;
+  logic              load_square;
+  logic              load_distance;
+  logic              difference_valid;
+  logic [LANES-1:0][20:0] s11_distance;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -271,39 +278,74 @@ module dmap #(
     end
   end
 
-  for (genvar point = 0; point < LANES; point++) begin : g_lane
+  // With LANES = 8 the differences load one edge later, and each lane loads twice a slot.
+  if (LANES == 16) begin : g_lanes16
+    assign load_square = s09_valid;
+    assign load_distance = s10_valid;
+    assign difference_valid = s13_valid;
+  end else begin : g_lanes8
+    logic s14_valid;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        s14_valid <= 1'b0;
+      end else begin
+        s14_valid <= s13_valid;
+      end
+    end
+
+    assign load_square = s09_valid | s10_valid;
+    assign load_distance = s10_valid | s11_valid;
+    assign difference_valid = s14_valid;
+  end
+
+  // Lane j measures point j, or with LANES = 8 point 2j in the first cycle of the slot and 2j+1 in the
+  // second (s10_valid high). Both points sit in bank j, next to the lane, and the read registers hold
+  // them from edge 9 to edge 11.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int POINT = lane * 16 / LANES;
+    logic [19:0] centroid;                 // I in 9:0, Q in 19:10
+
+    if (LANES == 16) begin : g_one_point
+      assign centroid = {s09_read_point[POINT][27:18], s09_read_point[POINT][13:4]};
+    end else begin : g_two_points
+      assign centroid = s10_valid ? {s09_read_point[POINT + 1][27:18], s09_read_point[POINT + 1][13:4]}
+                                  : {s09_read_point[POINT][27:18], s09_read_point[POINT][13:4]};
+    end
+
     dmap_lane u_lane (
-      .clk          (clk),
-      .scan_en      (scan_en),
-      .s09_valid    (s09_valid),
-      .s10_valid    (s10_valid),
-      .centroid     ({s09_read_point[point][27:18], s09_read_point[point][13:4]}),
-      .received     (s09_bank_point[point / 2]),
-      .s11_distance (s11_distance[point])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .load_square   (load_square),
+      .load_distance (load_distance),
+      .centroid      (centroid),
+      .received      (s09_bank_point[POINT / 2]),
+      .s11_distance  (s11_distance[lane])
     );
   end
 
   // MAX-LOG AND LLR
-  logic [3:0][21:0] s13_difference;
+  logic [3:0][21:0] difference;
 
-  dmap_maxlog u_maxlog (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .s11_valid      (s11_valid),
-    .s12_valid      (s12_valid),
-    .s11_distance   (s11_distance),
-    .s13_difference (s13_difference)
+  dmap_maxlog #(.LANES(LANES)) u_maxlog (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .s11_valid    (s11_valid),
+    .s12_valid    (s12_valid),
+    .s13_valid    (s13_valid),
+    .s11_distance (s11_distance),
+    .difference   (difference)
   );
 
   dmap_llr u_llr (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .s13_valid      (s13_valid),
-    .s13_difference (s13_difference),
+    .difference_valid (difference_valid),
+    .difference       (difference),
     .scale          (scale),
-    .s15_valid      (llr_tvalid),
-    .s15_llr        (llr_tdata)
+    .s16_valid        (llr_tvalid),
+    .s16_llr          (llr_tdata)
   );
 
 endmodule

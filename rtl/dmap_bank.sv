@@ -20,7 +20,9 @@ module dmap_bank #(
   input  logic [12:0]     mag_outer15_q,
   output logic [1:0][27:0] s09_read_point,
   output logic [15:0]     s09_bank_point,
-  output logic [1:0][27:0] read_point      // macro output, for the table read-back
+  input  logic            table_capture,
+  input  logic            table_half,
+  output logic [27:0]     table_word       // table read-back, no reset
 );
 
   localparam logic [2:0] BANK = 3'(INDEX);
@@ -49,6 +51,8 @@ module dmap_bank #(
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0]     read_data;
   // verilator lint_on UNUSEDSIGNAL
+
+  logic [1:0][27:0] read_point;
 
   assign read_point[0] = read_data[27:0];
   assign read_point[1] = read_data[59:32];
@@ -128,6 +132,13 @@ module dmap_bank #(
     s09_bank_point <= lookup_point;
     s09_bank_decision <= lookup_decision;
     s09_bank_shift <= shift;
+  end
+
+  // TABLE READ-BACK
+  always_ff @(posedge clk) begin
+    if (table_capture) begin
+      table_word <= table_half ? read_point[1] : read_point[0];
+    end
   end
 
 endmodule

@@ -2,8 +2,8 @@
 module dmap_lane (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        s09_valid,
-  input  logic        s10_valid,
+  input  logic        load_square,
+  input  logic        load_distance,
   input  logic [19:0] centroid,            // I in 9:0, Q in 19:10, truncated to two fraction bits
   input  logic [15:0] received,            // Q in 15:8, I in 7:0
   output logic [20:0] s11_distance
@@ -62,7 +62,7 @@ module dmap_lane (
   logic       gated_clk_s11;
 
   // DIFFERENCES AND SQUARES
-  dmap_clock_gate u_gate_s10 (.clk(clk), .enable(s09_valid), .scan_en(scan_en), .gated_clk(gated_clk_s10));
+  dmap_clock_gate u_gate_s10 (.clk(clk), .enable(load_square), .scan_en(scan_en), .gated_clk(gated_clk_s10));
 
   always_ff @(posedge gated_clk_s10) begin
     s10_square_i <= square(magnitude(received[7:0], centroid[9:0]));
@@ -73,7 +73,7 @@ module dmap_lane (
   assign merge_first = compress(s10_square_i.sum, s10_square_i.carry, s10_square_q.sum);
   assign merge_second = compress(merge_first.sum, merge_first.carry, s10_square_q.carry);
 
-  dmap_clock_gate u_gate_s11 (.clk(clk), .enable(s10_valid), .scan_en(scan_en), .gated_clk(gated_clk_s11));
+  dmap_clock_gate u_gate_s11 (.clk(clk), .enable(load_distance), .scan_en(scan_en), .gated_clk(gated_clk_s11));
 
   always_ff @(posedge gated_clk_s11) begin
     s11_distance <= merge_second.sum + merge_second.carry;

@@ -3,11 +3,11 @@ module dmap_llr (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             s13_valid,
-  input  logic [3:0][21:0] s13_difference,
+  input  logic             difference_valid,
+  input  logic [3:0][21:0] difference,
   input  logic [7:0]       scale,
-  output logic             s15_valid,
-  output logic [23:0]      s15_llr
+  output logic             s16_valid,
+  output logic [23:0]      s16_llr
 );
 
   // |m1 - m0| stays below 2^21, so the product plus rounding fits 30 bits.
@@ -25,11 +25,11 @@ module dmap_llr (
 
   // Eight partial products and the rounding row: 2^17 for a product of zero or above, 2^17 - 1 below,
   // so that the floor of the sum over 2^18 rounds ties away from zero.
-  function automatic logic [29:0] partial(input logic [21:0] difference, input logic [7:0] factor, input int k);
-    return factor[k] ? 30'($signed(difference)) << k : 30'd0;
+  function automatic logic [29:0] partial(input logic [21:0] value, input logic [7:0] factor, input int k);
+    return factor[k] ? 30'($signed(value)) << k : 30'd0;
   endfunction
 
-  function automatic redundant_t product(input logic [21:0] difference, input logic [7:0] factor);
+  function automatic redundant_t product(input logic [21:0] value, input logic [7:0] factor);
     logic [29:0] rounding;
     redundant_t  first;
     redundant_t  second;
@@ -37,10 +37,10 @@ module dmap_llr (
     redundant_t  fourth;
     redundant_t  fifth;
     redundant_t  sixth;
-    rounding = difference[21] ? 30'h1FFFF : 30'h20000;
-    first = compress(partial(difference, factor, 0), partial(difference, factor, 1), partial(difference, factor, 2));
-    second = compress(partial(difference, factor, 3), partial(difference, factor, 4), partial(difference, factor, 5));
-    third = compress(partial(difference, factor, 6), partial(difference, factor, 7), rounding);
+    rounding = value[21] ? 30'h1FFFF : 30'h20000;
+    first = compress(partial(value, factor, 0), partial(value, factor, 1), partial(value, factor, 2));
+    second = compress(partial(value, factor, 3), partial(value, factor, 4), partial(value, factor, 5));
+    third = compress(partial(value, factor, 6), partial(value, factor, 7), rounding);
     fourth = compress(first.sum, first.carry, second.sum);
     fifth = compress(second.carry, third.sum, third.carry);
     sixth = compress(fourth.sum, fourth.carry, fifth.sum);
@@ -74,40 +74,40 @@ module dmap_llr (
     end
   endfunction
 
-  integer_part_t [3:0] s14_product;
-  logic             s14_valid;
-  logic             gated_clk_s14;
+  integer_part_t [3:0] s15_product;
+  logic             s15_valid;
   logic             gated_clk_s15;
+  logic             gated_clk_s16;
 
   // VALID CHAIN
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s14_valid <= 1'b0;
       s15_valid <= 1'b0;
+      s16_valid <= 1'b0;
     end else begin
-      s14_valid <= s13_valid;
-      s15_valid <= s14_valid;
+      s15_valid <= difference_valid;
+      s16_valid <= s15_valid;
     end
   end
 
   // CARRY-SAVE PRODUCT AND FRACTION CARRY
-  dmap_clock_gate u_gate_s14 (.clk(clk), .enable(s13_valid), .scan_en(scan_en), .gated_clk(gated_clk_s14));
+  dmap_clock_gate u_gate_s15 (.clk(clk), .enable(difference_valid), .scan_en(scan_en), .gated_clk(gated_clk_s15));
 
-  always_ff @(posedge gated_clk_s14) begin
+  always_ff @(posedge gated_clk_s15) begin
     for (int b = 0; b < 4; b++) begin
-      s14_product[b] <= split(product(s13_difference[b], scale));
+      s15_product[b] <= split(product(difference[b], scale));
     end
   end
 
   // INTEGER ADD AND SATURATION
-  dmap_clock_gate u_gate_s15 (.clk(clk), .enable(s14_valid), .scan_en(scan_en), .gated_clk(gated_clk_s15));
+  dmap_clock_gate u_gate_s16 (.clk(clk), .enable(s15_valid), .scan_en(scan_en), .gated_clk(gated_clk_s16));
 
-  always_ff @(posedge gated_clk_s15 or negedge rst_n) begin
+  always_ff @(posedge gated_clk_s16 or negedge rst_n) begin
     if (!rst_n) begin
-      s15_llr <= 24'd0;
+      s16_llr <= 24'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        s15_llr[6 * b +: 6] <= saturate(s14_product[b]);
+        s16_llr[6 * b +: 6] <= saturate(s15_product[b]);
       end
     end
   end

@@ -130,7 +130,7 @@ module dmap_ring_node (
   logic        acknowledge_init_seen;
   logic        acknowledge_snapshot_seen;
   logic        acknowledge_table_seen;
-  logic        fill_status_seen;
+  logic        fill_busy_seen;
   logic        table_request_seen;
   logic        configured_seen;
 
@@ -151,7 +151,7 @@ module dmap_ring_node (
   logic        due_init;
   logic        due_snapshot;
   logic        start_table;
-  logic        fill_status;                // init busy or acknowledged, one flop for the crossing
+  logic        fill_busy;                  // init_busy again, so that one flop drives the crossing
   logic [31:0] counter_in;
   logic [31:0] counter_out;
   logic [31:0] counter_drop;
@@ -179,7 +179,7 @@ module dmap_ring_node (
     end
   end
 
-  // Header and address, read only while position says they are current
+  // Header and address, without reset because position guards every use
   always_ff @(posedge ring_clk) begin
     if (ring_in_valid && position == 2'd0) begin
       selected <= !ring_in_data[6] && ring_in_data[5:0] == 6'd0;
@@ -311,7 +311,7 @@ module dmap_ring_node (
   dmap_sync u_sync_acknowledge_init (.clk(ring_clk), .rst_n(1'b1), .d(acknowledge_init), .q(acknowledge_init_seen));
   dmap_sync u_sync_acknowledge_snapshot (.clk(ring_clk), .rst_n(1'b1), .d(acknowledge_snapshot), .q(acknowledge_snapshot_seen));
   dmap_sync u_sync_acknowledge_table (.clk(ring_clk), .rst_n(1'b1), .d(acknowledge_table), .q(acknowledge_table_seen));
-  dmap_sync u_sync_fill_status (.clk(ring_clk), .rst_n(1'b1), .d(fill_status), .q(fill_status_seen));
+  dmap_sync u_sync_fill_busy (.clk(ring_clk), .rst_n(1'b1), .d(fill_busy), .q(fill_busy_seen));
   dmap_sync u_sync_table_request (.clk(ring_clk), .rst_n(1'b1), .d(table_request), .q(table_request_seen));
   dmap_sync u_sync_configured (.clk(ring_clk), .rst_n(1'b1), .d(configured), .q(configured_seen));
 
@@ -319,13 +319,17 @@ module dmap_ring_node (
   // RING SIDE OF THE HANDSHAKES
   // ==========================================================================
 
-  // A request is idle once its acknowledge has fallen. A request written while
-  // busy is remembered once, and one written in the cycle of a launch is served
-  // by that launch, because the launch copies the registers at the same edge.
+  // Four-phase handshakes. A request written while busy is remembered once, and
+  // one written in the cycle of a launch is served by that launch, because the
+  // launch copies the registers at the same edge. A launch does not look at the
+  // acknowledge, because every acknowledge that a ring reset leaves behind falls
+  // within the minimum reset length.
 
-  // Apply, also whenever the core is seen unconfigured
-  assign launch_apply = !request_apply && !waiting_apply && !acknowledge_apply_seen
-                        && (control_apply || remembered_apply || !configured_seen);
+  // Apply, also whenever the core is seen unconfigured. The reset term keeps
+  // that automatic apply from loading the holding registers during a ring
+  // reset, while the core may still be copying them for the request that the
+  // reset has just dropped.
+  assign launch_apply = ring_rst_n && !request_apply && !waiting_apply && (control_apply || remembered_apply || !configured_seen);
   assign busy_apply = request_apply | waiting_apply | remembered_apply;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -353,9 +357,8 @@ module dmap_ring_node (
   end
 
   // Init, busy until the fill that it started has ended
-  assign launch_init = !request_init && !waiting_init && !acknowledge_init_seen
-                       && (control_init || remembered_init);
-  assign busy_init = request_init | waiting_init | remembered_init | fill_status_seen;
+  assign launch_init = !request_init && !waiting_init && (control_init || remembered_init);
+  assign busy_init = request_init | waiting_init | remembered_init | fill_busy_seen;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -364,14 +367,13 @@ module dmap_ring_node (
       remembered_init <= 1'b0;
     end else begin
       request_init <= launch_init | (request_init & ~acknowledge_init_seen);
-      waiting_init <= (request_init & acknowledge_init_seen) | (waiting_init & (acknowledge_init_seen | fill_status_seen));
+      waiting_init <= (request_init & acknowledge_init_seen) | (waiting_init & (acknowledge_init_seen | fill_busy_seen));
       remembered_init <= ~launch_init & (remembered_init | control_init);
     end
   end
 
   // Snapshot
-  assign launch_snapshot = !request_snapshot && !waiting_snapshot && !acknowledge_snapshot_seen
-                           && (control_snapshot || remembered_snapshot);
+  assign launch_snapshot = !request_snapshot && !waiting_snapshot && (control_snapshot || remembered_snapshot);
   assign busy_snapshot = request_snapshot | waiting_snapshot | remembered_snapshot;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -386,7 +388,9 @@ module dmap_ring_node (
       request_snapshot <= launch_snapshot | (request_snapshot & ~acknowledge_snapshot_seen);
       waiting_snapshot <= (request_snapshot | waiting_snapshot) & acknowledge_snapshot_seen;
       remembered_snapshot <= ~launch_snapshot & (remembered_snapshot | control_snapshot);
-      if (request_snapshot && acknowledge_snapshot_seen) begin
+      // The core leaves its snapshot alone while it acknowledges, so the
+      // repeated copies carry one value.
+      if (acknowledge_snapshot_seen) begin
         ring_count_in <= snapshot_in;
         ring_count_out <= snapshot_out;
         ring_count_drop <= snapshot_drop;
@@ -395,8 +399,7 @@ module dmap_ring_node (
   end
 
   // Table read, held back while the core still serves a read that a ring reset dropped
-  assign launch_table = !request_table && !waiting_table && !acknowledge_table_seen && !table_request_seen
-                        && (control_table || remembered_table);
+  assign launch_table = !request_table && !waiting_table && !table_request_seen && (control_table || remembered_table);
   assign busy_table = request_table | waiting_table | remembered_table;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -409,7 +412,7 @@ module dmap_ring_node (
       request_table <= launch_table | (request_table & ~acknowledge_table_seen);
       waiting_table <= (request_table | waiting_table) & acknowledge_table_seen;
       remembered_table <= ~launch_table & (remembered_table | control_table);
-      if (request_table && acknowledge_table_seen) begin
+      if (acknowledge_table_seen) begin
         ring_table_data <= table_word;
       end
     end
@@ -474,11 +477,11 @@ module dmap_ring_node (
     if (!rst_n) begin
       acknowledge_init <= 1'b0;
       init_request <= 1'b0;
-      fill_status <= 1'b0;
+      fill_busy <= 1'b0;
     end else begin
       acknowledge_init <= due_init | (acknowledge_init & request_init_seen);
       init_request <= due_init;
-      fill_status <= init_busy | acknowledge_init;
+      fill_busy <= init_busy;
     end
   end
 

@@ -16,6 +16,7 @@ module dmap_update_ctrl (
   output logic       writeback_enable,
   output logic       bypass_enable,
   output logic       s09_valid,
+  output logic       table_capture,
   output logic       table_done
 );
 
@@ -52,13 +53,18 @@ module dmap_update_ctrl (
   // Served by a read in a free write cycle. The read data of a lookup is already in the read
   // registers by then, and the next lookup read replaces the macro output only after the next edge.
   // Requests wait while a fill is pending, so that only filled entries are read.
-  assign table_read = slot_end & table_request & ~writeback_valid & ~fill_busy;
+  // The request stays high until table_done, so a read in flight blocks a second one.
+  assign table_read = slot_end & table_request & ~writeback_valid & ~fill_busy & ~table_capture & ~table_done;
 
+  // The banks capture the macro output beside the macro, so that only registers drive the select
+  // across the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      table_capture <= 1'b0;
       table_done <= 1'b0;
     end else begin
-      table_done <= table_read;
+      table_capture <= table_read;
+      table_done <= table_capture;
     end
   end
 

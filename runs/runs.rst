@@ -28,3 +28,13 @@ says sign-off. Cells are placed standard cells without fill.
      - not routed
      - 47,573
      - 617,342 cells, 745,444 SRAM
+   * - L1 lanes decision
+     - see record
+     - synthesis only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,578 synthesized at LANES = 8
+     - 
