@@ -36,7 +36,7 @@ reason = "ring requests pass a two-flop dmap_sync into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.acknowledge_apply", "u_ring_node.acknowledge_init", "u_ring_node.acknowledge_snapshot", "u_ring_node.acknowledge_table", "u_ring_node.fill_status", "u_ring_node.configured", "u_ring_node.table_request"]
+from = ["u_ring_node.acknowledge_apply", "u_ring_node.acknowledge_init", "u_ring_node.acknowledge_snapshot", "u_ring_node.acknowledge_table", "u_ring_node.fill_busy", "u_ring_node.configured", "u_ring_node.table_request"]
 reason = "core acknowledges and status levels pass a two-flop dmap_sync into the ring domain"
 
 [[crossing]]
