@@ -106,10 +106,10 @@ address  name             acc   reset    function
 0x0E     MAG_OUTER15_Q    RW    1656     13 bits, two bytes
 0x10     TABLE_CONTEXT    RW    0        context of the table read-back
 0x11     TABLE_POINT      RW    0        bits 3:0, point of the table read-back
-0x14     TABLE_DATA       RO    -        32 bits: I in 13:0, Q in 27:14, 31:28 zero
-0x20     CNT_IN           RO    -        32 bits, accepted symbols, from the snapshot
-0x24     CNT_OUT          RO    -        32 bits, LLR beats, from the snapshot
-0x28     CNT_DROP         RO    -        32 bits, dropped beats, from the snapshot
+0x14     TABLE_DATA       RO    0        32 bits: I in 13:0, Q in 27:14, 31:28 zero
+0x20     CNT_IN           RO    0        32 bits, accepted symbols, from the snapshot
+0x24     CNT_OUT          RO    0        32 bits, LLR beats, from the snapshot
+0x28     CNT_DROP         RO    0        32 bits, dropped beats, from the snapshot
 =======  ===============  ====  =======  ===========================================
 
 The reset values describe an outer radius of 100 and an inner radius of 35.1
@@ -193,3 +193,15 @@ return to idle before the ring leaves reset.
   first two core edges after ``rst_n`` rises are ignored and not counted, and
   later beats are dropped and counted until the core is configured and
   filled.
+
+Test mode
+---------
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. With
+``scan_mode`` high:
+
+- each reset acts straight from its pin, with no synchronizer delay on release;
+- every SRAM enable is held low, so the table is neither read nor written and
+  keeps its contents, and the macro outputs keep the last word read;
+- the rest of the logic runs on its clocks as in functional use while
+  ``scan_en`` is low, and shifts its chains while ``scan_en`` is high.
