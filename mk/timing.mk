@@ -6,7 +6,7 @@ STAGE_SPEF ?= $(wildcard $(basename $(STAGE_DB)).spef)
 STAGE_TREE ?= $(if $(filter 4_% 5_% 6_%,$(notdir $(STAGE_DB))),1,0)
 STAGE_OUT ?= build/stages/stages.rst
 
-STAGE_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+STAGE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: stages

@@ -325,7 +325,7 @@ module dmap #(
   end
 
   // MAX-LOG AND LLR
-  logic [3:0][21:0] difference;
+  logic [3:0][21:0] s14_difference;
 
   dmap_maxlog #(.LANES(LANES)) u_maxlog (
     .clk          (clk),
@@ -334,7 +334,7 @@ module dmap #(
     .s12_valid    (s12_valid),
     .s13_valid    (s13_valid),
     .s11_distance (s11_distance),
-    .difference   (difference)
+    .s14_difference (s14_difference)
   );
 
   dmap_llr u_llr (
@@ -342,7 +342,7 @@ module dmap #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .difference_valid (difference_valid),
-    .difference       (difference),
+    .difference       (s14_difference),
     .scale          (scale),
     .s16_valid        (llr_tvalid),
     .s16_llr          (llr_tdata)

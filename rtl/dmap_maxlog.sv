@@ -10,7 +10,7 @@ module dmap_maxlog #(
   input  logic                   s13_valid,      // LANES = 8 only
   // verilator lint_on UNUSEDSIGNAL
   input  logic [LANES-1:0][20:0] s11_distance,   // by label, or by lane with LANES = 8
-  output logic [3:0][21:0]       difference      // m1 - m0 for each label bit
+  output logic [3:0][21:0]       s14_difference  // m1 - m0 for each label bit, named by its 8-lane stage
 );
 
   function automatic logic [20:0] minimum(input logic [20:0] a, input logic [20:0] b);
@@ -82,7 +82,7 @@ module dmap_maxlog #(
       end
     end
 
-    assign difference = s13_difference;
+    assign s14_difference = s13_difference;
 
   end else begin : g_lanes8
     // Lane j delivers point 2j at edge 11 and point 2j+1 at edge 12, so each half shares label bit 0 and
@@ -99,7 +99,6 @@ module dmap_maxlog #(
     logic [1:0][20:0] s13_fixed_10;
     logic [1:0][20:0] s13_fixed_20;
     logic [1:0][20:0] s13_fixed_30;
-    logic [3:0][21:0] s14_difference;
     logic             gated_clk_s12;
     logic             gated_clk_s13;
     logic             gated_clk_s14;
@@ -160,7 +159,6 @@ module dmap_maxlog #(
       end
     end
 
-    assign difference = s14_difference;
   end
 
 endmodule
