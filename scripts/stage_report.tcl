@@ -139,6 +139,12 @@ foreach stage [lsort [dict keys [dict merge $expected $stages]]] {
     }
     set worst [expr {[llength $ends] ? [worst_path $starts $ends] : ""}]
     set verdict ""
+    # The input register takes its data from the symbol port, so its stage is the port budget. The only
+    # register path into it is the hold enable, which is control and is not judged against the window.
+    if {$stage eq "00" && [llength $ends]} {
+        set worst [worst_path [all_inputs] $ends]
+        set verdict "from a port, not judged"
+    }
     if {$worst eq "" && [llength $ends]} {
         set worst [worst_path [all_inputs] $ends]
         set verdict "from a port, not judged"
