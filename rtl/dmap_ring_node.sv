@@ -305,8 +305,8 @@ module dmap_ring_node (
   // ==========================================================================
 
   // These synchronizers take no ring reset, so that they show the core's true
-  // state in the first cycle after a ring reset. Four ring cycles of reset
-  // flush them.
+  // state in the first cycle after a ring reset. The minimum reset of four ring
+  // cycles flushes them.
   dmap_sync u_sync_acknowledge_apply (.clk(ring_clk), .rst_n(1'b1), .d(acknowledge_apply), .q(acknowledge_apply_seen));
   dmap_sync u_sync_acknowledge_init (.clk(ring_clk), .rst_n(1'b1), .d(acknowledge_init), .q(acknowledge_init_seen));
   dmap_sync u_sync_acknowledge_snapshot (.clk(ring_clk), .rst_n(1'b1), .d(acknowledge_snapshot), .q(acknowledge_snapshot_seen));
@@ -356,7 +356,8 @@ module dmap_ring_node (
     end
   end
 
-  // Init, busy until the fill that it started has ended
+  // Init, busy until the fill that it started has ended. STATUS also shows a
+  // fill that the core runs by itself after its reset.
   assign launch_init = !request_init && !waiting_init && (control_init || remembered_init);
   assign busy_init = request_init | waiting_init | remembered_init | fill_busy_seen;
 
