@@ -94,13 +94,17 @@ run                 what it checks
                     settings other than the reset values, then register
                     writes during a long core reset, which must wait for the
                     next apply.
-``ring_reset``      Two ring resets in mid-traffic. The beats go on unchanged,
-                    the registers read their reset values, the first ring
-                    access follows the release at once, and a later apply
-                    brings the reset values into use.
+``ring_reset``      Two ring resets in mid-traffic, after a snapshot and a
+                    table read. The beats go on unchanged, the registers read
+                    their reset values with TABLE_DATA and the counters at 0,
+                    the first ring access follows the release at once, and a
+                    later apply brings the reset values into use. Then test
+                    mode (below).
 ``both_resets``     Both resets for 160 ns from a random state, three times,
-                    then a ring reset in each of ten cycles of an apply
-                    handshake.
+                    then ring resets during an apply handshake: eight
+                    asserted between the ring edge that launches the apply
+                    and 18 ns after it, a third of a core cycle apart, and
+                    one in each of the ten ring cycles that follow.
 ``snapshot_reset``  A core reset in each of 40 core cycles of a snapshot
                     handshake.
 ``settings``        Applies in a gap with the last symbol held, then a
@@ -108,20 +112,63 @@ run                 what it checks
 ``extremes``        SCALE 0, 1, 200 and 255, SHIFT 2 and 7, THRESHOLD 0 and
                     4095, magnitudes of 0 and 8191, inputs of -128 and 127,
                     and LLRs at both saturation limits. Random magnitudes
-                    against inputs over the whole square, a high scale over
-                    the whole constellation, where a small distance error
-                    moves the rounding, and inputs exactly at three ring
-                    thresholds and at the sector bounds.
+                    against inputs over the whole square, all points in the
+                    four corners against inputs along the edges, a high scale
+                    over the whole constellation, and inputs exactly at three
+                    ring thresholds and at the sector bounds. Last, 60
+                    symbols at each of SCALE 1, 3, 29, 64, 100, 128, 200 and
+                    255, chosen against the model for LLRs next to a
+                    rounding step (below).
 ``fill``            Apply and init requests during a fill, then 95 entries
                     across all contexts read back, the first of them while
                     the fill still runs, then symbols through a flush and a
                     fill.
-``ring``            Every address read and written, ID, SHIFT writes of 0 and
-                    1, hop counts, the done bit, packets cut short, requests
-                    written while busy, a table read whose address changes
-                    while it waits, beats one cycle apart, and the counters
-                    through SNAPSHOT.
+``ring``            Every address read and written, TABLE_DATA at 0 before
+                    any table read, ID, SHIFT writes of 0 and 1, hop counts,
+                    the done bit, packets cut short, requests written while
+                    busy, a table read whose address changes while it waits,
+                    beats one cycle apart, and the counters through SNAPSHOT.
 ==================  ===========================================================
+
+Test mode
+~~~~~~~~~
+
+The ``ring_reset`` run ends in test mode. Traffic first moves entries of all
+16 points, and ``scan_mode`` then rises with ``scan_en`` low:
+
+- the ring still reads and writes registers;
+- an init request runs its fill, which must leave the table alone;
+- a ring reset of 160 ns is followed by an ID read on the first ring edge after
+  ``ring_rst_n`` rises, which must be served;
+- a core reset of 160 ns is followed by beats on the first and third core edge
+  after ``rst_n`` rises, and after the re-apply and its fill the counters must
+  read 0, 0 and 2.
+
+After ``scan_mode`` falls, one moved entry of each point is read back with its
+value from before test mode, and 60 symbols must give the model's LLRs on that
+table.
+
+LLRs next to a rounding step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A small error in one distance or in the scaled product only shows where the
+LLR lies next to a rounding step and is not saturated. Random traffic puts
+about one LLR in a thousand there, so this part of ``extremes`` picks its
+symbols. For each symbol the generator fixes the label of the next one, and
+with it the context, and takes from 800 random inputs of the wanted label the
+one that adds most to what is still scarce:
+
+- a product that, with its rounding row, lies within 128 units of a multiple
+  of 2^18, below or above, counted per label bit and side, with exact ties
+  counted as well;
+- an LLR that changes when the nearest distance on one side grows or shrinks
+  by 4 units (1/4 in received units squared), counted per lane and sign.
+
+Both only count when the moved LLR is still different after saturation. The
+generator stops unless every bit and side has at least 16, every lane and
+sign at least 16, and at least four products are exact ties. The present
+vectors have 18 to 60 for each bit and side, 39 to 54 for each lane and sign,
+and 5 ties.
 
 Outcomes that depend on timing
 ------------------------------
@@ -139,7 +186,9 @@ allowed outcome and the bench accepts exactly one of them:
   the new value, within a window of symbols.
 - After a ring reset during an apply, a 24-symbol probe must give the beats of
   one whole set of settings. The probe is chosen so that each of the 14 mixes
-  of threshold, shift, scale and magnitudes gives other beats.
+  of threshold, shift, scale and magnitudes gives other beats. Both outcomes
+  occur: a reset within about 8 ns of the launch leaves the old set, and a
+  later one the new set.
 - After a core reset during a snapshot, the counters read either the values
   before the reset or zero.
 
@@ -153,8 +202,7 @@ Decisions where the documents are silent
   interface specification (Resets) as counted from the end of that window.
 - A packet is never followed by a fourth byte in a row. Packets are separated
   by one idle cycle.
-- CONTROL reads 0. TABLE_DATA and the counters are not read after a ring reset
-  until a new request has ended.
+- CONTROL reads 0.
 - A beat is never sent one cycle after a dropped beat, because the
   specification counts from the previous accepted beat and the interface
   specification from the previous beat.
@@ -173,42 +221,67 @@ Decisions where the documents are silent
   the next apply.
 - Whether STATUS bit 1 covers the fill that follows a core reset is not
   stated. The bench waits for the core to be configured and then for one fill.
+- In test mode the bench sends no symbol outside a reset or a fill and reads
+  no table entry, because the LLRs and the read-back would come from the last
+  word that each macro read. It raises and lowers ``scan_mode`` only with both
+  resets high and no fill running.
+- We read "no synchronizer delay on release" in the interface specification
+  (Test mode) as a release on the pin edge itself, so the first ring edge and
+  the first core edge after the pin rises already accept a transfer.
 
 Results
 -------
 
 ``make bench`` builds with Verilator and runs all twelve runs on four
 threads. On the RTL of this revision every run passes. The workload gives
-``cycles_per_symbol`` 2.000 and ``latency_cycles`` 16, and all runs together
-take about 4 s of Verilator time, of which the table read-back of
-``reinit_table`` takes 3 s. Every run also passed with three other seeds.
+``cycles_per_symbol`` 2.000 and ``latency_cycles`` 17, and all runs together
+take about 2.6 s of Verilator time, of which the table read-back of
+``reinit_table`` takes 1.9 s. Every run also passed with three other seeds.
 
-Coverage and mutants were run with ``signoff run --only
-design,bench,coverage,mutants`` on a copy of the project with a provisional
-design entry, because the project's own ``design.json`` did not exist yet:
+Coverage and mutants were run as CI runs them, with ``signoff run --only
+bench,coverage,mutants``, once for each draw:
 
-=====================  ==============  =============
-figure                 result          bar
-=====================  ==============  =============
-lines                  100 %           90 %
-branches               99.5 %          90 %
-mutants, all           28, 27, 26      26 of 30
-mutants, control       19, 20, 17      14 of 20
-=====================  ==============  =============
+=====================  =========  =========  =========  ===========
+figure                 default    seed 2     seed 3     bar
+=====================  =========  =========  =========  ===========
+lines                  100 %      100 %      100 %      90 %
+branches               100 %      100 %      100 %      90 %
+mutants, all           29 of 30   28 of 30   29 of 30   26 of 30
+mutants, control       19 of 20   19 of 20   19 of 20   14 of 20
+=====================  =========  =========  =========  ===========
 
-The mutant figures are for the default draw and for ``--seed 2`` and
-``--seed 3``. The one branch left is the ``scan_mode`` arm of the
-reset synchronizer, since no run raises ``scan_mode``. The survivors are of
-four kinds: ``scan_mode`` and clock-gate enables, which change no output
-outside scan; bit 22 of a counter, which no short run reaches; a sign bit that
-legal traffic never clears; and the ring's return-to-zero phases and small
-carry errors far below the rounding point, which no port shows at these clock
-ratios.
+Gate-level simulation has not been run in this revision. A fault in a vector
+file (one LLR bit), a wrong length of the release window (one and three
+edges), and hand-made faults in the holding registers, the table word, the
+init handshake and the reset synchronizer were each seen to fail a run.
 
-Gate-level simulation has not been run, since no netlist exists yet. A fault
-in a vector file (one LLR bit), a wrong length of the release window (one and
-three edges), and hand-made faults in the holding registers, the table word,
-the init handshake and the reset synchronizer were each seen to fail a run.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+We found no input sequence within the interface specification that shows
+these at a port:
+
+- Default draw, the apply's waiting flag set from the acknowledge alone, and
+  seed 3, the same for the table read. The ring sees an acknowledge only while
+  its request or waiting flag is set, except after a ring reset, and the
+  acknowledge is gone before a reset of the minimum length ends.
+- Default draw, the header's write bit inverted in its register. Held, the
+  mutant register toggles every ring cycle, so it shows the right value two
+  cycles after the header, which is the only cycle in which it is used.
+- Seed 2, bit 27 (the sign of Q) of the bypassed value of point 1 stuck at 1.
+  A bypass only carries the update of a decided point 1, whose Q lies between
+  a centroid that is never positive and a negative received Q, so the bit is
+  always 1 there.
+- Seed 2, the core's copy of the table word taken in every cycle but the one
+  that ends the read. It takes the same word one cycle later, long before the
+  ring copies it through its synchronizer.
+- Seed 2, bit 22 of the LLR beat counter stuck at 0. It needs 2^22 beats, 62
+  ms at full rate, which no run reaches.
+- Seed 3, the ring's hold-back of a table read while the core still serves one
+  that a ring reset dropped. The core serves a read with the address copied
+  at the latest launch, so the new read still gets the right word unless the
+  dropped one reaches the table within about one core cycle before the new
+  launch. No run aims at that window.
 
 Running
 -------

@@ -39,6 +39,10 @@ RESETS = {
 # Registers whose value depends on timing or on the core, and so are never predicted byte by byte.
 DYNAMIC = {STATUS, *range(TABLE_DATA, TABLE_DATA + 4), *range(CNT_IN, CNT_DROP + 4)}
 
+# Read-back registers, which read 0 from the ring reset until their own request ends.
+TABLE_BYTES = set(range(TABLE_DATA, TABLE_DATA + 4))
+COUNTER_BYTES = set(range(CNT_IN, CNT_DROP + 4))
+
 
 class RingRegisters:
     def __init__(self):
@@ -46,6 +50,7 @@ class RingRegisters:
 
     def reset(self):
         self.values = dict(RESETS)
+        self.cleared = TABLE_BYTES | COUNTER_BYTES
 
     def write(self, address, data):
         if address in MASKS:
@@ -55,6 +60,8 @@ class RingRegisters:
             self.values[address] = value
 
     def read(self, address):
+        if address in self.cleared:
+            return 0
         if address in DYNAMIC:
             raise ValueError(f"register 0x{address:02X} is not predictable")
         if address == 0x00:
