@@ -43,8 +43,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 # Outline and core as derived in the floorplan note: a 1.4 to 1 box less its
 # north-east corner. The core is the die less 10 sites on the east and west
 # edges and one row on the north and south edges, the notch's too.
-export DIE_AREA  = 0 0 2079.84 0 2079.84 816.48 1248.00 816.48 1248.00 1485.54 0 1485.54
-export CORE_AREA = 4.8 3.78 2075.04 3.78 2075.04 812.70 1243.20 812.70 1243.20 1481.76 4.8 1481.76
+export DIE_AREA  = 0 0 1994.88 0 1994.88 782.46 1197.12 782.46 1197.12 1425.06 0 1425.06
+export CORE_AREA = 4.8 3.78 1990.08 3.78 1990.08 778.68 1192.32 778.68 1192.32 1421.28 4.8 1421.28
 
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS        = flow/make_tracks.tcl
@@ -67,7 +67,20 @@ export PDN_TCL              = flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# PARASITICS
+# Wire capacitance fitted to the extracted routed design, per corner.
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
 # PLACEMENT
+# The resizer keeps 10 % away from the kit's slew and capacitance limits,
+# which the routed nets reach at the slow corner.
 export PLACE_DENSITY         = 0.68
+export CAP_MARGIN            = 10
+export SLEW_MARGIN           = 10
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
+
+# CLOCK TREE, ROUTING AND FINISHING
+# Kept in a file of their own, so that a change there does not repeat
+# synthesis and placement.
+include flow/config_route.mk

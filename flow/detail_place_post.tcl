@@ -1,3 +1,6 @@
+# The detailed placement step reads the platform's wire values again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # SETUP REPAIR
 # Fanout buffering leaves chains of weak buffers behind registers with many
 # loads. One setup repair here sizes them and gives the tree and routing

@@ -1,8 +1,4 @@
+# The layer adjustments are set in flow/global_route_pre.tcl. Set here, they
+# would be stored in the database and read by the routability mode of the
+# global placer as well.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# CAPACITY
-# Metal2 carries the cell pin access, so it is derated most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15

@@ -62,7 +62,10 @@ proc snap {value pitch} {
 # Symbol input and the core clock, above the west column, with the clock in
 # the middle of the group.
 set west_pins [concat [bus sym_tdata 8] sym_tvalid clk [lrange [bus sym_tdata 16] 8 end]]
-set west_step [expr {8 * $y_pitch}]
+# The strip above the column is what is left of the outline's height, so the
+# pitch shrinks from eight tracks to fit it.
+set west_tracks [expr {min(8, int(($die_y1 - $column_top - 10.0) / ($y_pitch * ([llength $west_pins] - 1))))}]
+set west_step [expr {$west_tracks * $y_pitch}]
 set west_span [expr {([llength $west_pins] - 1) * $west_step}]
 set y [snap [expr {($column_top + $die_y1 - $west_span) / 2}] $y_pitch]
 foreach name $west_pins {

@@ -18,48 +18,115 @@ flow_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 FLOW_TOOLS = $(eval FLOW_TOOLS := $(shell { openroad -version; yosys -V; } 2>&1 | sha256sum | cut -c1-16))$(FLOW_TOOLS)
 
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) constraints/dmap_func.sdc flow/config.mk
-FLOORPLAN_INPUTS = $(addprefix flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl)
-GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone.tcl)
+FLOORPLAN_INPUTS = $(addprefix flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl layer_rc.tcl)
+GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone.tcl tie_share.tcl scan_control_tree.tcl)
 PLACE_INPUTS     = flow/detail_place_post.tcl
+CTS_INPUTS       = flow/config_route.mk $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl)
+GRT_INPUTS       = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl)
+FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl)
+VIEWS_INPUTS     = flow/views_liberty.tcl flow/views_lef.tcl constraints/dmap_shift.sdc
 
 SYNTH_KEY     = $(eval SYNTH_KEY := $(shell { echo $(FLOW_TOOLS) '$(FLOW_ARGS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-16))$(SYNTH_KEY)
 FLOORPLAN_KEY = $(eval FLOORPLAN_KEY := $(shell { echo $(SYNTH_KEY); cat $(FLOORPLAN_INPUTS); } | sha256sum | cut -c1-16))$(FLOORPLAN_KEY)
 GPL_KEY       = $(eval GPL_KEY := $(shell { echo $(FLOORPLAN_KEY); cat $(GPL_INPUTS); } | sha256sum | cut -c1-16))$(GPL_KEY)
 PLACE_KEY     = $(eval PLACE_KEY := $(shell { echo $(GPL_KEY); cat $(PLACE_INPUTS); } | sha256sum | cut -c1-16))$(PLACE_KEY)
+CTS_KEY       = $(eval CTS_KEY := $(shell { echo $(PLACE_KEY); cat $(CTS_INPUTS); } | sha256sum | cut -c1-16))$(CTS_KEY)
+GRT_KEY       = $(eval GRT_KEY := $(shell { echo $(CTS_KEY); cat $(GRT_INPUTS); } | sha256sum | cut -c1-16))$(GRT_KEY)
+ROUTE_KEY     = $(eval ROUTE_KEY := $(shell echo $(GRT_KEY) route | sha256sum | cut -c1-16))$(ROUTE_KEY)
+FINAL_KEY     = $(eval FINAL_KEY := $(shell { echo $(ROUTE_KEY); cat $(FINAL_INPUTS); } | sha256sum | cut -c1-16))$(FINAL_KEY)
+VIEWS_KEY     = $(eval VIEWS_KEY := $(shell { echo $(FINAL_KEY); cat $(VIEWS_INPUTS); } | sha256sum | cut -c1-16))$(VIEWS_KEY)
 
 # A stage that runs first removes its own stamps and those after it, so that
-# no older stamp can stand for what is now in the results.
+# no older stamp can stand for what is now in the results. Its own stamp is
+# touched last, once every command of the rule has passed.
+LATE_STAGES = cts grt route final views
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@rm -f $(addprefix $(FLOW_STAMPS)/,$(addsuffix .*,$(1)))
 	@start=$$SECONDS; $(ORFS) $(2) && echo "flow: $(firstword $(1)) took $$((SECONDS - start)) s"
-	@touch $@
 endef
 
-.PHONY: synth floorplan global-place place flow-ci floorplan-check utilization layout-picture
+.PHONY: synth floorplan global-place place cts global-route route final gds views flow-ci floorplan-check utilization layout-picture placement-picture
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 global-place: $(FLOW_STAMPS)/gpl.$(GPL_KEY)
 place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
+global-route: $(FLOW_STAMPS)/grt.$(GRT_KEY)
+route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+final gds: $(FLOW_STAMPS)/final.$(FINAL_KEY)
+views: $(FLOW_STAMPS)/views.$(VIEWS_KEY)
 
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
-	$(call flow_stage,synth floorplan gpl place,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call flow_stage,synth floorplan gpl place $(LATE_STAGES),do-yosys-canonicalize do-yosys do-1_synth)
 	UTIL_DB=$(FLOW_RESULTS)/1_synth.odb UTIL_REPORT=$(FLOW_REPORTS)/utilization_synth.txt \
 	  CORE_AREA="$$(sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)" $(FLOW_OPENROAD) scripts/utilization.tcl
+	@touch $@
 
 $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY): $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
-	$(call flow_stage,floorplan gpl place,do-floorplan)
+	$(call flow_stage,floorplan gpl place $(LATE_STAGES),do-floorplan)
 	UTIL_DB=$(FLOW_RESULTS)/2_1_floorplan.odb UTIL_TARGET=0.53 UTIL_TOLERANCE=100 \
 	  UTIL_REPORT=$(FLOW_REPORTS)/utilization_floorplan.txt $(FLOW_OPENROAD) scripts/utilization.tcl
+	@touch $@
 
 $(FLOW_STAMPS)/gpl.$(GPL_KEY): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	$(call flow_stage,gpl place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,gpl place $(LATE_STAGES),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	@touch $@
 
 $(FLOW_STAMPS)/place.$(PLACE_KEY): $(FLOW_STAMPS)/gpl.$(GPL_KEY)
-	$(call flow_stage,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call flow_stage,place $(LATE_STAGES),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	UTIL_DB=$(FLOW_RESULTS)/3_place.odb UTIL_REPORT=$(FLOW_REPORTS)/utilization_placed.txt \
 	  $(FLOW_OPENROAD) scripts/utilization.tcl
+	@touch $@
+
+# The tree, then timing repair with the constraints read again (flow/cts_post.tcl).
+$(FLOW_STAMPS)/cts.$(CTS_KEY): $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	$(call flow_stage,$(LATE_STAGES),do-4_1_cts do-4_cts)
+	@cat $(FLOW_REPORTS)/4_cts_timing.txt
+	@touch $@
+
+$(FLOW_STAMPS)/grt.$(GRT_KEY): $(FLOW_STAMPS)/cts.$(CTS_KEY)
+	$(call flow_stage,grt route final views,do-5_1_grt)
+	@cat $(FLOW_REPORTS)/5_1_grt_timing.txt
+	@touch $@
+
+$(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/grt.$(GRT_KEY)
+	$(call flow_stage,route final views,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+# The kit's extraction rules are nominal. The slow and fast corners take the
+# spread of its other rule sets, 12 % more and less capacitance, written into
+# the unit line of a copy of the nominal SPEF.
+$(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	$(call flow_stage,final views,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FLOW_RESULTS)/6_final.spef > $(FLOW_RESULTS)/6_final_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FLOW_RESULTS)/6_final.spef > $(FLOW_RESULTS)/6_final_fast.spef
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final_typ.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
+	@cat $(FLOW_REPORTS)/6_final_timing.txt
+	@touch $@
+
+# HAND-OFF VIEWS
+VIEWS := build/views
+VIEW_CORNERS := slow fast typ
+
+$(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
+	@rm -f $(FLOW_STAMPS)/views.*
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dmap.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dmap.v
+	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
+	grep -v '^set_driving_cell' constraints/dmap_func.sdc > $(FLOW_RESULTS)/dmap_func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS)/dmap_$$corner.spef && \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/dmap_$$corner.spef VIEW_SDC=$(FLOW_RESULTS)/dmap_func_undriven.sdc \
+	    VIEW_OUT=$(VIEWS)/dmap_$$corner.lib \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	done
+	VIEW_OUT=$(VIEWS)/dmap.lef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
+	@ls -l $(VIEWS)
+	@touch $@
 
 # CI
 # Through global placement, then the flow's own checks on that database.
@@ -76,8 +143,13 @@ utilization: floorplan
 	UTIL_DB=$(FLOW_RESULTS)/2_1_floorplan.odb UTIL_TARGET=0.53 \
 	  UTIL_REPORT=$(FLOW_REPORTS)/utilization_floorplan.txt $(FLOW_OPENROAD) scripts/utilization.tcl
 
-# PICTURE
-layout-picture: place
+# PICTURES
+# The routed design for the README, and the placed one while routing is not
+# reached.
+layout-picture: final
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/dmap_layout.png
+
+placement-picture: place
 	@mkdir -p $(FLOW_WORK)/picture
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/picture/dmap_placed.def' > $(FLOW_WORK)/picture/write_def.tcl
 	$(FLOW_OPENROAD) $(FLOW_WORK)/picture/write_def.tcl

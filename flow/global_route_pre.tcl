@@ -1,0 +1,13 @@
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CAPACITY
+# Metal2 carries the cell pin access, so it is derated most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# TIMING REPAIR
+# The repair after global routing runs without buffer insertion. With it, the
+# resizer strung chains of up to 16 rebuffer cells on single paths.
+set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
