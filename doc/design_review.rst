@@ -7,6 +7,11 @@ floorplan. Each row below is a fault that a case showed, with the fix now in
 the specification and the test or run that covers it. The results of those
 runs are recorded in runs/.
 
+Every bench run named below passes at commit 9d831a0, bit-exact against the
+reference model. The rows covered by the stage report, hold, global-route
+overflow and sign-off timing in mode ``shift`` wait for the first routed
+run of the 8-lane design, and are open until it has been read.
+
 Pipeline and area
 -----------------
 
@@ -99,7 +104,7 @@ Update loop and table
      - An init request flushes the input register through the context unit,
        cancels the pending write-back and bypass, and fills from the next
        slot.
-     - Bench run ``reinit``, whole table read back and compared after the
+     - Bench run ``reinit_table``, whole table read back and compared after the
        fill.
    * - DR-14
      - A central init unit sends 448 bits of nominal points to the banks, 112
@@ -107,7 +112,7 @@ Update loop and table
      - high
      - The four magnitudes are broadcast, and each bank builds its own points
        by sign and swap.
-     - Bench run ``reinit``.
+     - Bench run ``reinit_table``.
    * - DR-10
      - SRAM input hold is about 1.05 ns at the slow corner and 0.4 ns at the
        fast one. With balanced clocks, about 470 inputs need a delay cell in
@@ -162,7 +167,7 @@ Clocks, resets and settings
      - Each setting is read at one stage. An apply in a gap has a fixed
        outcome, and in mid-burst each symbol takes the old or the new value of
        each setting.
-     - Bench run ``apply`` (gap bit-exact, mid-burst old or new).
+     - Bench run ``settings`` (gap bit-exact, mid-burst old or new).
 
 Second review
 -------------
@@ -193,7 +198,7 @@ Second review
      - The crossing is driven from holding registers that take no reset and
        load only while no apply is outstanding. Each reset lasts at least
        160 ns.
-     - Bench run ``reset_both`` (a ring reset in each cycle of an apply).
+     - Bench run ``both_resets`` (a ring reset in each cycle of an apply).
    * - R2-3
      - The core reset ends while the ring is still in reset, so the ring never
        sees it and never re-applies, and the fill never starts.
