@@ -152,6 +152,9 @@ module dmap_ring_node (
   logic        due_snapshot;
   logic        start_table;
   logic        fill_busy;                  // init_busy again, so that one flop drives the crossing
+  logic        counted_in;                 // increments a cycle late, off the drop logic's path
+  logic        counted_out;
+  logic [2:0]  counted_drop;
   logic [31:0] counter_in;
   logic [31:0] counter_out;
   logic [31:0] counter_drop;
@@ -492,14 +495,20 @@ module dmap_ring_node (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge_snapshot <= 1'b0;
+      counted_in <= 1'b0;
+      counted_out <= 1'b0;
+      counted_drop <= 3'd0;
       counter_in <= 32'd0;
       counter_out <= 32'd0;
       counter_drop <= 32'd0;
     end else begin
       acknowledge_snapshot <= due_snapshot | (acknowledge_snapshot & request_snapshot_seen);
-      counter_in <= counter_in + {31'd0, count_in};
-      counter_out <= counter_out + {31'd0, count_out};
-      counter_drop <= counter_drop + {29'd0, count_drop};
+      counted_in <= count_in;
+      counted_out <= count_out;
+      counted_drop <= count_drop;
+      counter_in <= counter_in + {31'd0, counted_in};
+      counter_out <= counter_out + {31'd0, counted_out};
+      counter_drop <= counter_drop + {29'd0, counted_drop};
     end
   end
 
