@@ -29,6 +29,6 @@ foreach net [$block getNets] {
     insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [$net getName] \
       -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
       -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
-      -buffer_name clk_split -net_name clk_split
+      -buffer_name clk_split_buffer -net_name clk_split_net
   }
 }

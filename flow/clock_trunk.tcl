@@ -56,7 +56,7 @@ for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
   lassign [lindex $points $i] x y
   insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net clk \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clk_trunk_$i -net_name clk_trunk_$i
+    -buffer_name clk_trunk_buffer_$i -net_name clk_trunk_net_$i
 }
 utl::info FLW 981 [format "Clock trunk of %d buffers to the root %s at (%.1f, %.1f) um." \
   [llength $points] [$root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]

@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
   set buffers 0
   while {$target - $arrival > 0.1 && $buffers < 6} {
     insert_buffer -buffer_cell $step_buffer -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
-      -location $pin_location -buffer_name sram_clock_$bank -net_name sram_clock_$bank
+      -location $pin_location -buffer_name sram_clock_buffer_$bank -net_name sram_clock_net_$bank
     estimate_parasitics -placement
     set arrival [arrival_ns $pin_name]
     incr buffers
