@@ -29,8 +29,8 @@ foreach port {scan_en scan_mode} {
     set index 0
     foreach group $groups {
       set name "${port}_tree_${level}_$index"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set output [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+      set output [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm X] connect $output
       set sum_x 0
       set sum_y 0
