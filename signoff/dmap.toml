@@ -49,6 +49,13 @@ scheme = "qualified"
 from = ["u_ring_node.snapshot_*", "u_ring_node.table_word"]
 reason = "the counter snapshot and the table word take no reset, and the ring copies them only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["g_*", "u_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in functional mode scan_out only shows the last flop of each chain and nothing outside reads it; in shift every chain runs on one clock"
+
 # POWER
 [power]
 workload = "test=workload"
