@@ -98,3 +98,45 @@ each buffer and its output net alike (462 clashes). Commits 78ab06b and
 bf23584 give them distinct names. To read the remaining checks on this layout,
 a copy of the database with the 462 cells renamed was judged by itself
 (run R1b below), which is not a sign-off of the committed flow.
+
+Sign-off results
+----------------
+
+``signoff run signoff/dmap.toml`` on the R1 GDS, and (R1b) the checks that read
+the final netlist, on the renamed copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, bench, coverage, mutants, size
+     - pass
+   * - placement, grid, macros, routing, antenna, corners
+     - pass
+   * - sdc, constrained, exceptions
+     - pass
+   * - lvs
+     - pass
+   * - rtl, structure, equiv, crossings, power, ir, gatesim (final)
+     - error on the name clash; on the renamed copy structure, equiv,
+       crossings (with the scan_out entry), power (58.6 mW) and ir (0.15 %)
+       pass, and rtl reports 15 CORDIC angle registers
+   * - parasitics
+     - fail, 462 nets of the scan-control tree, the same clash
+   * - slack
+     - fail, setup -0.403 ns, hold -0.074 ns at the fast corner, recovery
+       -0.014 ns
+   * - electrical
+     - fail, 20 slew and 6 capacitance pins
+   * - clocks
+     - fail, clock-pin slew up to 441 ps at the typical corner on 34 pins
+   * - lock
+     - not judged in the build-cache copy; passes in the repository
+
+The IR figure is fed at every TopMetal1 block pin, which the closing notes
+warn shows little, so it stands as an estimate until the chip's real feed
+points are given as power sources.
+
+Not run: the project's own scan shift, reset, electromigration and update-loop
+scripts on the routed layout.

@@ -38,3 +38,13 @@ says sign-off. Cells are placed standard cells without fill.
      - 
      - 26,578 synthesized at LANES = 8
      - 
+   * - R1 first route, LANES = 8
+     - 60b03d5
+     - GDS, whole sign-off
+     - -0.403 (sign-off)
+     - -2.469 (sign-off)
+     - -0.074 fast (sign-off)
+     - 0
+     - 0 router; deck below
+     - 38,575
+     - 510,336 cells, 745,444 SRAM
