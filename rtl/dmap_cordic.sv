@@ -63,14 +63,26 @@ module dmap_cordic (
   logic [12:0] s01_cordic_x;
   logic [12:0] s01_cordic_y;
   logic [13:0] s01_cordic_z;
+  logic [13:1] s01_cordic_z_upper;
   logic [12:0] s02_cordic_x;
   logic [12:0] s02_cordic_y;
   logic [13:0] s02_cordic_z;
+  logic [13:1] s02_cordic_z_upper;
   logic [12:0] s03_cordic_x;
   logic [12:0] s03_cordic_y;
   logic [13:0] s03_cordic_z;
+  logic [13:1] s03_cordic_z_upper;
 
+  logic [13:1] s04_cordic_z_upper;
   logic [3:0]  gated_clk;
+
+  // ANGLE PARITY
+  // The angle table has odd entries only at iterations 1, 2, 4, 5, 6 and 9, so bit 0 of the angle is fixed
+  // after every stage. It is not registered, because synthesis would remove such a register anyway.
+  assign s01_cordic_z = {s01_cordic_z_upper, 1'b1};
+  assign s02_cordic_z = {s02_cordic_z_upper, 1'b0};
+  assign s03_cordic_z = {s03_cordic_z_upper, 1'b0};
+  assign s04_cordic_z = {s04_cordic_z_upper, 1'b1};
 
   // VALID CHAIN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,7 +126,7 @@ module dmap_cordic (
     s01_point <= s00_data;
     s01_cordic_x <= stage1_out.x;
     s01_cordic_y <= stage1_out.y;
-    s01_cordic_z <= stage1_out.z;
+    s01_cordic_z_upper <= stage1_out.z[13:1];
   end
 
   // ITERATIONS 2 AND 3
@@ -128,7 +140,7 @@ module dmap_cordic (
     s02_point <= s01_point;
     s02_cordic_x <= stage2_out.x;
     s02_cordic_y <= stage2_out.y;
-    s02_cordic_z <= stage2_out.z;
+    s02_cordic_z_upper <= stage2_out.z[13:1];
   end
 
   // ITERATIONS 4 AND 5
@@ -142,7 +154,7 @@ module dmap_cordic (
     s03_point <= s02_point;
     s03_cordic_x <= stage3_out.x;
     s03_cordic_y <= stage3_out.y;
-    s03_cordic_z <= stage3_out.z;
+    s03_cordic_z_upper <= stage3_out.z[13:1];
   end
 
   // ITERATIONS 6 AND 7
@@ -156,7 +168,7 @@ module dmap_cordic (
     s04_point <= s03_point;
     s04_cordic_x <= stage4_out.x;
     s04_cordic_y <= stage4_out.y;
-    s04_cordic_z <= stage4_out.z;
+    s04_cordic_z_upper <= stage4_out.z[13:1];
   end
 
 endmodule
