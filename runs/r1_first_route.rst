@@ -116,7 +116,7 @@ the final netlist, on the renamed copy:
      - pass
    * - sdc, constrained, exceptions
      - pass
-   * - lvs
+   * - drc (main and extra rules, 1107 s), lvs
      - pass
    * - rtl, structure, equiv, crossings, power, ir, gatesim (final)
      - error on the name clash; on the renamed copy structure, equiv,
@@ -133,6 +133,8 @@ the final netlist, on the renamed copy:
      - fail, clock-pin slew up to 441 ps at the typical corner on 34 pins
    * - lock
      - not judged in the build-cache copy; passes in the repository
+   * - record
+     - error, no runs/signoff.csv yet
 
 The IR figure is fed at every TopMetal1 block pin, which the closing notes
 warn shows little, so it stands as an estimate until the chip's real feed

@@ -45,6 +45,6 @@ says sign-off. Cells are placed standard cells without fill.
      - -2.469 (sign-off)
      - -0.074 fast (sign-off)
      - 0
-     - 0 router; deck below
+     - 0 (router and KLayout deck)
      - 38,575
      - 510,336 cells, 745,444 SRAM

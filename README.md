@@ -34,7 +34,7 @@ hierarchy does not apply.
 | clone list, fanout above 16 | every datapath register | 43 registers cloned, list in the flow's reports | run R1 |
 | static IR drop | 3 % per rail | 0.15 % (estimate, fed at every TopMetal1 pin) | sign-off, run R1b |
 | electromigration | per the technology LEF | not run on the routed layout | |
-| DRC | clean | see `signoff/pending` | sign-off, run R1 |
+| DRC | clean | pass, main and extra rules (density not run) | sign-off, run R1 |
 | LVS | clean | pass | sign-off, run R1 |
 
 Closed: the specification, interface and review table; the reference model and
@@ -42,7 +42,8 @@ its vectors; the full RTL at LANES = 8; the testbench (twelve runs, bit-exact,
 100 % of lines and branches, 29 of 30 and 19 of 20 mutants on the default
 draw); the constraints of both modes; the flow to GDS with zero global-route
 overflow and no detailed-route violation; placement, grid, antennas,
-routing, macros, corners, LVS, the constraint checks and the stage window.
+routing, macros, corners, DRC, LVS, the constraint checks and the stage
+window.
 
 Open, each with its figure in `signoff/pending`:
 
