@@ -33,16 +33,16 @@ utilization of the specification, measured over the core of the L with the
 SRAMs included. ``make utilization`` measures it on the floorplan database,
 which holds the synthesized netlist after the flow has removed the synthesis
 buffers and swapped every flop for its scan twin. The figures below are from
-the RTL of the first placed runs, and they are derived again from the final
+the RTL with eight distance lanes, and they are derived again from the final
 RTL before the outline is frozen.
 
 ======================================  ===============================
 quantity                                value
 ======================================  ===============================
-standard cells at the floorplan         44,393 (3,397 flops)
-cell area, flops as scan flops          579,242 um2
+standard cells at the floorplan         36,406 (2,943 flops)
+cell area, flops as scan flops          476,806 um2
 SRAMs, 8 of 784.48 by 118.78 um         745,444 um2
-core area needed at 53 %                2,499,000 um2
+core area needed at 53 %                2,306,132 um2
 ======================================  ===============================
 
 The core is the die less 10 sites (4.8 um) on the east and west edges and
@@ -51,16 +51,16 @@ W = 1.4 H and the notch taking 0.18 W H, the core area is
 
     (1.4 H - 9.6)(H - 7.56) - 0.252 H\ :sup:`2`
 
-and setting it to the needed area gives H = 1486 um. We round H to whole rows
+and setting it to the needed area gives H = 1426.1 um. We round H to whole rows
 and W and the notch to the nearest site or row:
 
 ======================================  ===============================
 quantity                                value
 ======================================  ===============================
-box, W by H                             2079.84 by 1485.54 um
-notch, 0.4 W by 0.45 H                  831.84 by 669.06 um
-core of the L                           2,503,222 um2
-starting utilization                    52.92 % (target 53 +- 0.5 %)
+box, W by H                             1994.88 by 1425.06 um
+notch, 0.4 W by 0.45 H                  797.76 by 642.60 um
+core of the L                           2,301,494 um2
+starting utilization                    53.11 % (target 53 +- 0.5 %)
 ======================================  ===============================
 
 SRAM pairs
@@ -72,13 +72,14 @@ face each other across a channel. The lower macro is mirrored (MX) so that
 its pins face up, and the upper one stays in R0 with its pins facing down.
 Every macro corner is placed on the site and row grid of the core.
 
-The channel holds the read registers, update datapaths and the four distance
-lanes of the pair's points. The first synthesis gives about 90,000 um2 of
-such logic for each pair, and resizing adds about a tenth. A 180 um
-channel would hold it at 73 % before any repair, so we widen it to 220 um
-(221.42 um on the row grid) and keep the halo on the pin edges at 5 um. A
-channel then has about 160,000 um2 of rows, and its logic fills them to
-62 %, close to the placement density of 0.68.
+The channel holds the read registers, update datapaths and the distance
+lanes of the pair's points. With sixteen lanes the first synthesis gave about
+90,000 um2 of such logic for each pair, and resizing added about a tenth. A
+180 um channel would have held it at 73 % before any repair, so we widened it
+to 220 um (221.42 um on the row grid) and kept the halo on the pin edges at
+5 um. A channel has about 163,000 um2 of rows. With eight lanes the placed
+channels of P0, P1 and P2 are filled to 50, 50 and 45 %, and that of P3 to
+27 %, because the max-log and LLR logic next to it sits in the bay.
 
 ========  ======================  ================  ======================
 pair      banks (lower, upper)    place             lower macro at (um)
@@ -86,18 +87,19 @@ pair      banks (lower, upper)    place             lower macro at (um)
 P0        0, 1                    west, top         (4.80, 948.78)
 P1        2, 3                    west, middle      (4.80, 476.28)
 P2        4, 5                    west, south edge  (4.80, 3.78)
-P3        6, 7                    east, south edge  (1290.24, 3.78)
+P3        6, 7                    east, south edge  (1205.28, 3.78)
 ========  ======================  ================  ======================
 
 A pair is 459 um tall. The west column holds three pairs back to back,
-13.5 um apart, 1404 um in all, which leaves a strip of 74 um under
-the north edge for the west pins and the first stages of the front end. P3
-ends 0.32 um short of the east edge of the core, the rest of a site.
+13.5 um apart, 1404 um in all. Under the north edge this leaves a strip of
+13.5 um, of which the halo takes 5 um, so two rows of cells remain there for
+the clock trunk and the buffers of the west pins. P3 ends 0.32 um short of
+the east edge of the core, the rest of a site.
 
 - Every macro has a halo of 10 um at its ends and 5 um along its long edges,
   and no row is left inside it.
-- The corridor between the west column and P3 is 501 um wide and free of
-  SRAMs from the south to the north edge.
+- The corridor between the west column and P3 is 416 um wide (396 um
+  between the halos) and free of SRAMs from the south to the north edge.
 - The last 30 um of each channel, where all of its nets turn into the
   corridor, is a soft blockage, so the placer keeps logic out of the mouth
   and leaves the tracks to the nets.
@@ -116,10 +118,10 @@ above P3, and the CORDIC split between the north strip and P0's channel).
 Two measures keep the cells on the pin side:
 
 - The wider channels leave no logic of a pair without room in its channel.
-  The north strip above P0 shrinks to 74 um, so the front end sits in the
-  corridor next to it rather than behind P0.
+  The north strip above P0 holds only two rows, so the front end sits in
+  the corridor rather than behind P0.
 - Above P3 only a bay of 200 um next to the corridor takes cells. The rest,
-  585 by 345 um east of the bay and up to the notch, is a hard placement
+  585 by 311 um east of the bay and up to the notch, is a hard placement
   blockage. The max-log and LLR units sit in the bay and the corridor,
   under the notch's inner corner and next to the LLR pins.
 
@@ -137,8 +139,9 @@ grid, 1 um long.
 ======================================  ==========================================
 ports                                   place
 ======================================  ==========================================
-``sym_tdata``, ``sym_tvalid``, ``clk``  west edge above the west column, 3.36 um
-                                        apart, ``clk`` in the middle
+``sym_tdata``, ``sym_tvalid``, ``clk``  west edge above the west column, 0.42 um
+                                        apart (one track, to fit the strip),
+                                        ``clk`` in the middle
 ``llr_tdata[11:0]``                     notch, horizontal edge, from 20 um east
                                         of the inner corner, 12 um apart
 ``llr_tdata[23:12]``, ``llr_tvalid``    notch, vertical edge, from 20 um north
@@ -182,6 +185,15 @@ We use our own database script rather than the tool's scan insertion, which
 adds no lockup latches, can end a chain on a synchronizer's first stage, and
 creates scan ports of its own where the RTL already declares them.
 
+``scan_en`` reaches every scan flop and clock gate (3,574 pins) and
+``scan_mode`` every reset bypass and SRAM enable. Both are held by case
+analysis in func, so neither the port buffering nor the resizer touches them,
+and the kit's fanout limit of 8 would break in shift. After stitching each
+gets a buffer tree of its own, built from the loads upwards in groups of at
+most 8 by location, up to one buffer next to the port. ``scan_en`` takes 448
+buffers in four levels, ``scan_mode`` three. The resizer sizes them with the
+rest of the design.
+
 Register cloning
 ----------------
 
@@ -196,6 +208,221 @@ Resizing then buffers the new nets where they still need it, and one setup
 repair after detailed placement sizes the fanout buffers. The clone list, with
 the fanout and the worst slack before and after at global placement, is
 written to ``build/flow/reports/ihp-sg13g2/dmap/base/clone_list.tsv``.
+
+Tie cells
+---------
+
+Every flop has a reset pin, so each flop without a reset has ``RESET_B``
+tied high, and the BIST inputs of the SRAMs are tied low. The flow's tie
+repair gives every tied pin a tie cell of its own. After global placement
+we share them again: the pins of each value are gathered in tiles of 50 um,
+cut into runs of at most 8 along x (the kit's fanout limit), and each run
+keeps the tie cell of the pin nearest its middle, moved to that middle.
+Detailed placement then legalizes them. The counts are written to
+``tie_cells.txt`` in the reports.
+
+================  ==============  ==============
+tie cell          before sharing  after sharing
+================  ==============  ==============
+``sg13g2_tiehi``  2,466           513
+``sg13g2_tielo``  1,256           224
+all               3,722           737
+================  ==============  ==============
+
+With sixteen lanes the same step took 4,178 tie cells down to 809.
+
+Wire parasitics
+---------------
+
+The platform's layer capacitances were fitted on small designs. On this
+block the long nets run on Metal5 over the SRAMs, and in the first routed
+run the extracted capacitance of the nets over 0.1 pF came out 38 % above
+the flow's estimate, a third more at the slow corner. The estimates then
+missed the slew and capacitance limits and about 1.3 ns of setup after
+routing. flow/layer_rc.tcl sets the capacitance per layer from a least-squares
+fit of the extracted capacitance of all 42,000 routed nets of that run to
+their length on each layer, and scales it by the 12 % spread that the
+sign-off takes at the slow and fast corners. Resistance stays the
+platform's.
+
+==========  ====================  ====================
+layer       platform (fF per um)  fitted (fF per um)
+==========  ====================  ====================
+Metal2      0.169                 0.160
+Metal3      0.183                 0.142
+Metal4      0.166                 0.173
+Metal5      0.086                 0.188
+==========  ====================  ====================
+
+The resizer also keeps 10 % away from the kit's slew and capacitance limits
+(``SLEW_MARGIN``, ``CAP_MARGIN``).
+
+Clock trees
+-----------
+
+``clk`` reaches 2,745 registers, 50 clock gates and the eight SRAMs.
+OpenROAD's tree builder makes the tree with sink clusters of at most 8
+(``CTS_CLUSTER_SIZE``), the kit's fanout limit, and a buffer every 100 um
+on long wires (``CTS_BUF_DISTANCE``). It balances the branches behind the
+clock gates against the free ones and the SRAMs against both. Three steps
+follow in flow/cts_post.tcl before any timing repair.
+
+Trunk
+  The builder runs its root wire straight from the west pin to the first
+  buffer of the tree, which it puts in P0's channel at about (414, 1074) um.
+  That wire would cross P0's upper SRAM, where nothing crosses upright. We
+  keep the buffer where the tree was balanced from it and replace the wire
+  by a trunk of sg13g2_buf_8 every 250 um (six of them) along the north
+  strip, down the corridor and into the channel. The trunk is common to
+  every sink, so it leaves the balance as it was.
+
+  Built before the tree, the trunk did not keep it. With the tap net given
+  by ``-clk_nets`` the branches behind the gates were left unbalanced (2.5 ns
+  of spread at the slow corner), with the clock defined at the tap it was
+  2.0 ns, and without either the builder buffered the trunk again (3.9 ns).
+  The stock tree and the tree with our trunk after it both spread 0.54 ns.
+
+Fanout
+  The builder leaves the top net of some gated trees with 16 loads. Every
+  load of such a net goes behind a new buffer, eight to a buffer, so the
+  branches below stay level.
+
+SRAM clocks
+  The SRAM inputs need a hold time of about 0.4 ns at the fast corner and
+  1 ns at the slow one. With the SRAMs balanced to their registers, 230 SRAM
+  inputs had less than 0.05 ns of hold slack at the fast corner, and each
+  would take a delay cell in the crowded channel. We therefore clock each SRAM ``SRAM_CLOCK_EARLY`` ns (slow
+  corner) ahead of the mean clock of its bank's read registers. The pin is
+  moved up its own branch to the first net that is early enough and has
+  room under the fanout limit, the buffers left without a load are removed,
+  and small buffers (``insert_buffer -load_pins``) would bring it to the
+  target if it were more than 0.1 ns early. The early clock adds the same
+  time to the read path and takes it from the update path into ``A_DIN``.
+
+  The offset was sized on the placed design of the first run, with the tree
+  and the trunk but before any repair:
+
+  ===========  ===========================  ===========================  ======================
+  offset (ns)  SRAM inputs with hold slack  SRAM inputs with hold slack  worst setup slack at
+               under 0.05 ns, fast corner   under 0.05 ns, slow corner   ``A_DIN`` (ns)
+  ===========  ===========================  ===========================  ======================
+  0.0          230                          171                          0.61
+  0.3          11                           1                            0.34
+  0.5          0                            0                            0.16
+  ===========  ===========================  ===========================  ======================
+
+  We take 0.3 ns, which leaves the update path a third of a nanosecond and
+  the hold repair about a dozen SRAM inputs. Each SRAM ends three to seven
+  levels up its branch, with no extra buffer, and the report
+  ``4_cts_sram_clock.txt`` lists them.
+
+``ring_clk`` has a tree of its own from its south pin to the 347 ring node
+registers at the foot of the corridor.
+
+Timing repair
+-------------
+
+The tree step runs without the flow's own repair (``SKIP_CTS_REPAIR_TIMING``).
+Once the trunk, the fanout buffers and the SRAM clocks are in place,
+flow/cts_post.tcl sets ``clock_tree_built`` and sources the func SDC again by
+its own path, which propagates the clocks and hangs the port delays on the
+register nearest the mean arrival. The SDC is read once before the SRAM
+clocks are placed, because their target comes from the propagated arrivals,
+and once after.
+
+- Setup is repaired at the slow corner.
+- The resizer then tends to string rebuffer cells one behind the other on a
+  single path (up to 24 in a row) and fails on that path. Every chain of
+  three or more is removed and setup is repaired again without buffering.
+  In the placed design of the second run this took the worst slack after the
+  tree from -1.09 to -0.10 ns.
+- Hold is repaired at both corners with a margin of 0.05 ns
+  (``HOLD_SLACK_MARGIN``).
+- Detailed placement legalizes the new cells.
+
+After global routing the same sequence runs again on the parasitics of the
+global routes (flow/global_route_post.tcl), in place of the flow's own
+repair, which would leave its chains in place. Slew and load are repaired
+before it and again after hold repair, with margins of 20 % and without
+holding sizes to the cell footprint. After each round the new cells are
+legalized and their nets routed again incrementally.
+
+The SRAM inputs allow 0.6 ns of slew, and in the routed design up to 0.75 ns
+reached them, mostly behind delay cells of the hold repair. The resizer
+judges slew against the limit of the driving pin only, so it never saw
+these. flow/sram_pin_slew.tcl gives every SRAM input above 0.5 ns on the
+global routes a stronger driver of the same function, or a buffer next to
+the pin where there is none.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5. The global router derates Metal2 by 0.65,
+Metal3 by 0.5 and Metal4 and Metal5 by 0.15, since Metal2 carries the cell
+pin access. These adjustments are set in the global route step
+(flow/global_route_pre.tcl). Set at the floorplan, as before, they are stored
+in the database and the routability mode of the global placer reads them as
+well. The tracks follow the cell grid, 0.48 by 0.42 um on Metal1 to Metal5.
+
+Antennas are repaired once, after detailed routing, with diodes and a
+second detailed route. Repair on the global routes took 20 minutes of the
+first run and still left the detailed router's round to do. The detailed
+router runs to no violation. Fill cells (sg13g2_fill_1 to _8) fill the rows,
+and no decap cells are placed, since the kit's decap cells can break M1.b.
+
+The flow's final step deletes every routing obstruction before it writes the
+DEF. The L-shaped die gives the block system-reserved obstructions over the
+notch, which cannot be deleted (ODB-1111), so flow/final_report_pre.tcl
+leaves those in place.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block to build/views. Each
+Liberty view is written in an OpenROAD session with only its own corner
+loaded, from the func SDC without its ``set_driving_cell``, because the
+timing model would count the clock port's driver into every arc.
+
+========================  ==========================================================
+file                      contents
+========================  ==========================================================
+``dmap.gds``              the final layout, SRAMs included
+``dmap.lef``              abstract with the L outline as obstruction on Metal1 to
+                          TopMetal1, nothing on TopMetal2 and nothing over the notch
+``dmap_slow.lib``         timing model at the slow corner, and likewise ``_fast``
+                          and ``_typ``
+``dmap.v``                final netlist without fill cells
+``dmap_slow.spef``        parasitics at each corner, likewise ``_fast`` and ``_typ``
+``dmap_func.sdc``         constraints of each mode, as in constraints/
+``dmap_shift.sdc``
+========================  ==========================================================
+
+The kit's extraction rules are nominal. The slow and fast SPEF carry the 12 %
+spread of the kit's other rule sets in their capacitance unit, as the
+sign-off reads them. OpenROAD's abstract covers the whole bounding box on
+every layer, so the obstruction is redrawn as the outline of the L.
+
+``make layout-picture`` draws the routed design into
+build/flow/dmap_layout.png, and ``make placement-picture`` the placed one.
+
+Flow targets
+------------
+
+Each target runs the stages before it as needed. A stage is keyed on the
+content of its inputs, so it is redone exactly when one of them changes.
+The clock tree, routing and finishing settings are in flow/config_route.mk,
+so a change there repeats neither synthesis nor placement.
+
+========================  ==================================================  ==============
+target                    stage                                               reports
+========================  ==================================================  ==============
+``make place``            synthesis, floorplan, placement                     ``3_place_timing.rpt``
+``make cts``              trees, trunk, SRAM clocks, timing repair            ``4_cts_timing.txt``
+``make global-route``     global route and its repair                         ``5_1_grt_timing.txt``
+``make route``            detailed route, antennas, fill                      ``5_route_drc.rpt``
+``make final``            final database, GDS, SPEF per corner, timing        ``6_final_timing.txt``
+``make views``            hand-off views in build/views
+========================  ==================================================  ==============
 
 Checks
 ------
