@@ -25,6 +25,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 
+# Timing repair on the global routes is done in flow/global_route_post.tcl.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Antennas are repaired once, after detailed routing. Repair on the global
 # routes took 20 minutes of the first run and left the detailed router's
 # own round to do anyway.

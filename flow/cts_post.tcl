@@ -46,8 +46,7 @@ foreach corner $::env(CORNERS) {
 close $report
 
 set paths $::env(REPORTS_DIR)/4_cts_timing.rpt
-report_clock_skew > $paths
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $paths
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end > $paths
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3 >> $paths
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $paths

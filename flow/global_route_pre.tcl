@@ -7,7 +7,3 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# TIMING REPAIR
-# The repair after global routing runs without buffer insertion. With it, the
-# resizer strung chains of up to 16 rebuffer cells on single paths.
-set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split

@@ -4,8 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Each SRAM is clocked SRAM_CLOCK_EARLY ns (slow corner) ahead of the mean
 # clock of its bank's read registers. The SRAM inputs need a hold time of
 # about 0.4 ns at the fast corner and 1 ns at the slow one, and the early
-# clock pays for it on every input at once. It also lengthens the read path
-# by the same amount and shortens the update path into A_DIN.
+# clock pays for it on every input at once. It also gives the read path that
+# much more time and takes it from the update path into A_DIN.
 set early $::env(SRAM_CLOCK_EARLY)
 set max_fanout 8
 set step_buffer sg13g2_buf_2
