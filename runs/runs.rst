@@ -48,3 +48,13 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router and KLayout deck)
      - 38,575
      - 510,336 cells, 745,444 SRAM
+   * - R2 repair on the global routes
+     - c4d04b0 RTL, flow of the R2 record
+     - global route (detailed route unfinished)
+     - -0.102
+     - -0.733
+     - -0.011 fast
+     - 0
+     - not reached
+     - 
+     - 
