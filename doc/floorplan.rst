@@ -260,11 +260,11 @@ The resizer also keeps 10 % away from the kit's slew and capacitance limits
 Clock trees
 -----------
 
-``clk`` reaches 2,745 registers, 50 clock gates and the eight SRAMs.
+``clk`` reaches about 2,740 registers, 50 clock gates and the eight SRAMs.
 OpenROAD's tree builder makes the tree with sink clusters of at most 8
 (``CTS_CLUSTER_SIZE``), the kit's fanout limit, and a buffer every 100 um
 on long wires (``CTS_BUF_DISTANCE``). It balances the branches behind the
-clock gates against the free ones and the SRAMs against both. Three steps
+clock gates against the free ones and the SRAMs against both. Four steps
 follow in flow/cts_post.tcl before any timing repair.
 
 Trunk
@@ -287,20 +287,33 @@ Fanout
   load of such a net goes behind a new buffer, eight to a buffer, so the
   branches below stay level.
 
+Across an SRAM
+  The builder's clusters ignore the SRAMs, so some 20 of its 930 nets drive
+  loads on the far side of a macro, and the routed net runs round the
+  macro's end through the corridor. In one routed run 33 register clock
+  pins saw more than 0.15 ns of slew at the typical corner, up to 0.54 ns.
+  The registers beyond the macro (36 of them) get a buffer of their own in
+  their middle, so that the long wire drives a single input. Nets between
+  the tree's own buffers are left as they are. Applied to them too, the step
+  put a buffer ahead of the whole ungated branch, and the spread of the
+  register clocks at the slow corner grew from 0.71 to 1.04 ns.
+
 SRAM clocks
   The SRAM inputs need a hold time of about 0.4 ns at the fast corner and
-  1 ns at the slow one. With the SRAMs balanced to their registers, 230 SRAM
-  inputs had less than 0.05 ns of hold slack at the fast corner, and each
-  would take a delay cell in the crowded channel. We therefore clock each SRAM ``SRAM_CLOCK_EARLY`` ns (slow
-  corner) ahead of the mean clock of its bank's read registers. The pin is
+  1 ns at the slow one. With the SRAMs balanced to their registers, 230
+  SRAM inputs had less than 0.05 ns of hold slack at the fast corner, and
+  each would take a delay cell in the crowded channel. We therefore clock
+  each SRAM ``SRAM_CLOCK_EARLY`` ns (slow corner) ahead of the mean clock of
+  its bank's read registers. The pin is
   moved up its own branch to the first net that is early enough and has
   room under the fanout limit, the buffers left without a load are removed,
   and small buffers (``insert_buffer -load_pins``) would bring it to the
-  target if it were more than 0.1 ns early. The early clock adds the same
-  time to the read path and takes it from the update path into ``A_DIN``.
+  target if it were more than 0.1 ns early. The early clock gives the read
+  path that much more time and takes it from the update path into
+  ``A_DIN``.
 
-  The offset was sized on the placed design of the first run, with the tree
-  and the trunk but before any repair:
+  The offset was sized on the placed design of the first routed run (sixteen
+  lanes), with the tree and the trunk but before any repair:
 
   ===========  ===========================  ===========================  ======================
   offset (ns)  SRAM inputs with hold slack  SRAM inputs with hold slack  worst setup slack at
@@ -334,10 +347,11 @@ and once after.
 - The resizer then tends to string rebuffer cells one behind the other on a
   single path (up to 24 in a row) and fails on that path. Every chain of
   three or more is removed and setup is repaired again without buffering.
-  In the placed design of the second run this took the worst slack after the
-  tree from -1.09 to -0.10 ns.
-- Hold is repaired at both corners with a margin of 0.05 ns
-  (``HOLD_SLACK_MARGIN``).
+  On one placed design this took the worst slack after the tree from
+  -1.09 to -0.10 ns.
+- Hold is repaired at both corners with a margin of 0.08 ns
+  (``HOLD_SLACK_MARGIN``). With 0.05 ns two scan paths came out 7 ps short
+  at the fast corner once routed.
 - Detailed placement legalizes the new cells.
 
 After global routing the same sequence runs again on the parasitics of the
@@ -350,9 +364,11 @@ legalized and their nets routed again incrementally.
 The SRAM inputs allow 0.6 ns of slew, and in the routed design up to 0.75 ns
 reached them, mostly behind delay cells of the hold repair. The resizer
 judges slew against the limit of the driving pin only, so it never saw
-these. flow/sram_pin_slew.tcl gives every SRAM input above 0.5 ns on the
+these. flow/sram_pin_limits.tcl gives every SRAM input above 0.5 ns on the
 global routes a stronger driver of the same function, or a buffer next to
-the pin where there is none.
+the pin where there is none. It also puts a buffer next to every SRAM output
+loaded beyond 80 % of its 0.064 pF limit, since the macro cannot be sized
+(one read data pin reached 0.07 pF once routed).
 
 Routing
 -------

@@ -58,5 +58,10 @@ for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_trunk_buffer_$i -net_name clk_trunk_net_$i
 }
+# The port's net now runs only from the pin to the first trunk buffer. The
+# builder gave it its doubled-spacing rule, which breaks Metal3 spacing to
+# the west pins one track away, so the rule is taken off.
+$clock_net setNonDefaultRule NULL
+
 utl::info FLW 981 [format "Clock trunk of %d buffers to the root %s at (%.1f, %.1f) um." \
   [llength $points] [$root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]

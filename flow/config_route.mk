@@ -19,7 +19,9 @@ export SRAM_CLOCK_EARLY = 0.3
 export FUNC_SDC_FILE = constraints/dmap_func.sdc
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 0.05
+# With 0.05 ns, two scan paths came out 7 ps short at the fast corner once
+# routed.
+export HOLD_SLACK_MARGIN = 0.08
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_pre.tcl

@@ -24,7 +24,7 @@ route_changes
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
 repair_design -slew_margin 20 -cap_margin 20
-source $flow_dir/sram_pin_slew.tcl
+source $flow_dir/sram_pin_limits.tcl
 route_changes
 global_connect
 write_guides $::env(RESULTS_DIR)/route.guide

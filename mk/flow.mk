@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.t
 GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone.tcl tie_share.tcl scan_control_tree.tcl)
 PLACE_INPUTS     = flow/detail_place_post.tcl
 CTS_INPUTS       = flow/config_route.mk $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl)
-GRT_INPUTS       = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_slew.tcl)
+GRT_INPUTS       = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl)
 FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl)
 VIEWS_INPUTS     = flow/views_liberty.tcl flow/views_lef.tcl constraints/dmap_shift.sdc
 

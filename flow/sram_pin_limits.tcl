@@ -41,3 +41,24 @@ foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
   }
 }
 utl::info FLW 995 "SRAM inputs over $target ns of slew: $resized drivers resized, $buffered buffers."
+
+
+# SRAM OUTPUT LOAD
+# The SRAM outputs allow 0.064 pF, and the macro cannot be sized. A read data
+# pin loaded beyond 80 % of that on the global routes gets a buffer next to
+# it.
+set loaded 0
+foreach pin [get_pins -of_objects $srams -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [$net capacitance [sta::cmd_scene] max] <= 0.8 * 0.064e-12} {
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+    -load_pins [lmap load $loads {get_full_name $load}] \
+    -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+    -buffer_name sram_output_buffer -net_name sram_output_net
+  incr loaded
+}
+utl::info FLW 996 "SRAM outputs over 80 % of their load limit: $loaded buffers."
