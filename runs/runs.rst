@@ -58,3 +58,13 @@ says sign-off. Cells are placed standard cells without fill.
      - not reached
      - 
      - 
+   * - R3 routed, eight lanes
+     - c4d04b0 RTL, flow of the R3 record
+     - GDS and views, no sign-off run
+     - -0.093
+     - -0.292
+     - +0.025 fast
+     - 0
+     - 0 router
+     - 40,070
+     - 565,977 cells, 745,444 SRAM

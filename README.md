@@ -50,8 +50,10 @@ Open, each with its figure in `signoff/pending`:
 - Setup on one decision net that no repair buffered (a weak gate drives
   0.3 pF with a 4 ns slew) and on the drop counter. Run R2, with the RTL fix
   of the counter and a repair step on the global routes, reached global route
-  at -0.102 ns setup and -0.011 ns hold, but its detailed route had not
-  finished at the time of this commit.
+  at -0.102 ns setup. Run R3, with the flow as now committed, routed with no
+  violation at -0.093 ns setup (four bank 3 read registers), hold met and 3
+  clock pins over the slew limit, by the flow's own reports; no sign-off run
+  has been made on it yet.
 - Clock slew at 34 register clock pins, hold at 20 scan and SRAM inputs, and
   six pins over their capacitance limit.
 - The final netlist could not be read back into Yosys, because our clock and
