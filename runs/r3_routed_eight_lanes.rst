@@ -1,7 +1,7 @@
 R3: routed with repair on the global routes
 ===========================================
 
-R3 is the flow of commit after 67070fe on the RTL of commit c4d04b0, run to GDS
+R3 is the flow of commit 7419aab on the RTL of commit c4d04b0, run to GDS
 and the hand-off views in 36.6 minutes on 8 threads. Figures are the flow's
 own extracted reports; no ``signoff run`` was made on this database.
 
