@@ -11,8 +11,9 @@ max-log and LLR logic.
 
 .. code-block:: text
 
+                                  clk
       +--------------------------------+
-      | sym_*, clk                     |
+      | sym_*                          |
       +----------------------+         |
       | P0  banks 0, 1       |         |
       +----------------------+    C    |  notch: decoder's LLR buffer
@@ -139,9 +140,10 @@ grid, 1 um long.
 ======================================  ==========================================
 ports                                   place
 ======================================  ==========================================
-``sym_tdata``, ``sym_tvalid``, ``clk``  west edge above the west column, 0.42 um
-                                        apart (one track, to fit the strip),
-                                        ``clk`` in the middle
+``sym_tdata``, ``sym_tvalid``           west edge above the west column, 0.42 um
+                                        apart (one track, to fit the strip)
+``clk``                                 north edge, alone, at the middle of the
+                                        corridor, 0.4 um wide on Metal4
 ``llr_tdata[11:0]``                     notch, horizontal edge, from 20 um east
                                         of the inner corner, 12 um apart
 ``llr_tdata[23:12]``, ``llr_tvalid``    notch, vertical edge, from 20 um north
@@ -151,6 +153,15 @@ ports                                   place
 ======================================  ==========================================
 
 Every LLR pin is within 170 um of the inner corner.
+
+The core clock enters at the head of the corridor because its tree is rooted
+at the centre of the sinks, which lies in the corridor at the mouth of P1's
+channel. From there the trunk runs straight down the corridor to the root
+and never turns back. The north edge carries no other pin, so the chip can
+bring the clock in with wide spacing or shields. On the west edge, where it
+sat in the middle of the symbol bus in the first layouts, its trunk ran
+840 um east along the strip, down the corridor and 425 um back west to the
+root, and its pin had neighbours one track away.
 
 Power grid
 ----------
@@ -194,6 +205,12 @@ most 8 by location, up to one buffer next to the port. ``scan_en`` takes 448
 buffers in four levels, ``scan_mode`` three. The resizer sizes them with the
 rest of the design.
 
+The flow buffers its ports before global placement, when the scan inputs
+have no load and the scan outputs are still tied. Once the chains are
+stitched, every port whose net meets logic gets a buf_2 next to its pin
+(flow/port_buffers.tcl): the eight ``scan_in`` and eight ``scan_out`` ports.
+The clock ports are left to the tree builder.
+
 Register cloning
 ----------------
 
@@ -203,7 +220,10 @@ already put on the net) gets clones. Ring registers are left alone, because
 they feed the core across a crossing. The buffers are removed, the loads are
 split into groups of at most 16 by location, and each group away from the
 original gets its own copy at the middle of the group. A clone copies the
-scan inputs of its original, so it holds the same data in shift too.
+scan inputs of its original, so it holds the same data in shift too. A clone
+also loads the registers that drive its original, so the search is repeated
+until no register is over the limit. The eight-lane RTL needs two passes, 42
+registers and then 3 more.
 Resizing then buffers the new nets where they still need it, and one setup
 repair after detailed placement sizes the fanout buffers. The clone list, with
 the fanout and the worst slack before and after at global placement, is
@@ -267,20 +287,29 @@ on long wires (``CTS_BUF_DISTANCE``). It balances the branches behind the
 clock gates against the free ones and the SRAMs against both. Four steps
 follow in flow/cts_post.tcl before any timing repair.
 
-Trunk
-  The builder runs its root wire straight from the west pin to the first
-  buffer of the tree, which it puts in P0's channel at about (414, 1074) um.
-  That wire would cross P0's upper SRAM, where nothing crosses upright. We
-  keep the buffer where the tree was balanced from it and replace the wire
-  by a trunk of sg13g2_buf_8 every 250 um (six of them) along the north
-  strip, down the corridor and into the channel. The trunk is common to
-  every sink, so it leaves the balance as it was.
+Root and trunk
+  The builder splits the clock at the port. The macro tree, which carries
+  the clock gates and the SRAMs, starts at a buffer near the centre of its
+  sinks, at about (890, 718) um in the corridor, and the register tree
+  starts behind a chain of delay buffers that the builder lays from the pin
+  toward it. We put one sg13g2_buf_8 next to the macro tree's first buffer
+  as the root of both, move the delay chain between the root and the
+  register tree, where it keeps its cells and loses only a few picoseconds
+  of wire, and replace the wire from the pin by a trunk of sg13g2_buf_8
+  every 250 um straight down the corridor (two of them). The root and trunk
+  are common to every sink, so they leave the balance as it was.
 
-  Built before the tree, the trunk did not keep it. With the tap net given
-  by ``-clk_nets`` the branches behind the gates were left unbalanced (2.5 ns
-  of spread at the slow corner), with the clock defined at the tap it was
-  2.0 ns, and without either the builder buffered the trunk again (3.9 ns).
-  The stock tree and the tree with our trunk after it both spread 0.54 ns.
+  The port's net, the trunk nets and the root's output are routed at twice
+  the width and twice the spacing of a signal on Metal2 to Metal5 (a
+  non-default rule), away from the signals around them.
+
+  With the pin on the west edge the trunk ran along the north strip, down
+  the corridor and back west into P0's channel, six buffers, and the mean
+  register clock at the slow corner was 3.01 ns at the tree and 2.80 ns
+  once routed. Built before the tree, a trunk did not keep the balance: with
+  the tap net given by ``-clk_nets`` the branches behind the gates were left
+  unbalanced (2.5 ns of spread at the slow corner), and without it the
+  builder buffered the trunk again (3.9 ns).
 
 Fanout
   The builder leaves the top net of some gated trees with 16 loads. Every
@@ -288,15 +317,27 @@ Fanout
   branches below stay level.
 
 Across an SRAM
-  The builder's clusters ignore the SRAMs, so some 20 of its 930 nets drive
-  loads on the far side of a macro, and the routed net runs round the
-  macro's end through the corridor. In one routed run 33 register clock
-  pins saw more than 0.15 ns of slew at the typical corner, up to 0.54 ns.
-  The registers beyond the macro (36 of them) get a buffer of their own in
-  their middle, so that the long wire drives a single input. Nets between
-  the tree's own buffers are left as they are. Applied to them too, the step
-  put a buffer ahead of the whole ungated branch, and the spread of the
-  register clocks at the slow corner grew from 0.71 to 1.04 ns.
+  The builder's clusters ignore the SRAMs. Where a branch point of its
+  H-tree falls on a macro, the leaf buffer is legalized to one side while
+  some of its registers sit on the other, and the routed net runs round the
+  macro's end through the corridor. In one routed run 33 register clock pins
+  saw more than 0.15 ns of slew at the typical corner, up to 0.54 ns. Each
+  leaf is now kept on one side of every macro. A leaf buffer whose registers
+  all lie beyond a macro moves to their middle, and one with registers on
+  both sides gets a twin of the same size on its own input, placed among the
+  far registers, which it takes over. The registers keep the depth that the
+  builder balanced. On the eight-lane design 4 leaves move and about 10 get
+  a twin. A clock gate with registers beyond a macro would get a buffer
+  ahead of those, and none has.
+
+  The first layouts put a buffer ahead of the far registers instead, one
+  level deeper than their neighbours, and the ECO added six more for pins
+  that were still slow. The spread of the register clocks at the slow corner
+  was 0.93 ns once routed.
+
+Spare flops
+  The builder leaves the spare flops on the port's net, because they drive
+  nothing. Each joins the nearest leaf with room under the fanout limit.
 
 SRAM clocks
   The SRAM inputs need a hold time of about 0.4 ns at the fast corner and
@@ -332,6 +373,36 @@ SRAM clocks
 ``ring_clk`` has a tree of its own from its south pin to the 347 ring node
 registers at the foot of the corridor.
 
+Spare cells
+-----------
+
+The block carries about 1 % of its cells as spares for metal-only changes:
+28 clusters of 14 gates of the kinds the datapath uses, each a few drive
+strengths up (two inv_2, two nand2_2, two nor2_2, a21oi_2, a22oi_1,
+xnor2_1, xor2_1, mux2_2, two buf_4 and one scan flop sdfrbpq_1), 392 in
+all. They are placed after global placement (flow/spares.tcl), and
+detailed placement legalizes them with the rest.
+
+==================  ========  ==========================================
+region              clusters  place
+==================  ========  ==========================================
+channels P0 to P3   16        four a channel, at 1/8, 3/8, 5/8 and 7/8
+                              of its length
+corridor            8         south to north, alternately a quarter of
+                              its width from each side, off the trunk
+bay above P3        2         a quarter and three quarters across
+ring node           2         40 um either side of the middle of the
+                              ``ring_clk`` registers
+==================  ========  ==========================================
+
+Every input is tied low, eight pins to a tielo cell of the cluster (112 in
+all), and every output is open. The gates and their tie cells are
+dont_touch, so that no repair resizes or removes them. The spare flops are
+left free, since a dont_touch sink stops the tree builder, and each is
+clocked from the nearest leaf of the ``clk`` tree. No spare joins a scan
+chain. ``make views`` lists every spare with its cell, place and region in
+``dmap_spares.tsv``.
+
 Timing repair
 -------------
 
@@ -360,6 +431,15 @@ repair, which would leave its chains in place. Slew and load are repaired
 before it and again after hold repair, with margins of 20 % and without
 holding sizes to the cell footprint. After each round the new cells are
 legalized and their nets routed again incrementally.
+
+Between the setup rounds, every signal driver with more than 0.6 ns of
+output slew on a path with less than 0.2 ns of slack, or with more than
+1.5 ns on any path, gets a buf_4 next to it that takes its whole wire
+(flow/slow_drivers.tcl, ``SLOW_DRIVER_*``). Such a driver is a weak cell at
+the near end of a long route, often an xor2_1, for which the kit has no
+stronger size. The first layouts left this to the ECO, which found 34 such
+drivers on the extracted design of run R3, since the repair after detailed
+routing timed on wire-load models (``EST-0027``) and never saw them.
 
 The SRAM inputs allow 0.6 ns of slew, and in the routed design up to 0.75 ns
 reached them, mostly behind delay cells of the hold repair. The resizer

@@ -34,13 +34,15 @@ foreach net [$block getNets] {
 }
 
 # ACROSS AN SRAM
-# The builder's clusters ignore the SRAMs, so a few leaf buffers drive
-# registers on the far side of a macro, and the routed net runs round its end
-# through the corridor. Their clock pins then saw up to 0.54 ns of slew at
-# the typical corner, against 0.15 ns allowed. The registers beyond the macro
-# get a buffer of their own in their middle, so that the long wire drives a
-# single input. Buffers of the tree itself are left alone: one more buffer
-# ahead of a whole branch only skews it.
+# The builder's clusters ignore the SRAMs, so a few leaf buffers land on the
+# far side of a macro from some of their registers, and the routed net runs
+# round its end. Such clock pins saw up to 0.54 ns of slew at the typical
+# corner, against 0.15 ns allowed. Each leaf is kept on one side: a buffer
+# whose registers all lie beyond a macro moves to their middle, and one with
+# registers on both sides gets a twin of the same size on its own input,
+# which takes the far ones. Either way the registers stay at the depth that
+# the builder balanced. A clock gate with registers beyond a macro gets a
+# buffer ahead of those.
 proc across_sram {x0 y0 x1 y1 macros} {
   foreach box $macros {
     if {[$box yMin] > min($y0, $y1) && [$box yMax] < max($y0, $y1)
@@ -51,6 +53,10 @@ proc across_sram {x0 y0 x1 y1 macros} {
   return 0
 }
 
+proc pin_names {iterms} {
+  return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -58,35 +64,112 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
+set twins 0
+set gated 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
     continue
   }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set near {}
   set far {}
   set sum_x 0
   set sum_y 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal]} {
       continue
     }
     set box [$iterm getBBox]
     set x [$box xCenter]
     set y [$box yCenter]
-    if {[across_sram $driver_x $driver_y $x $y $macros]} {
+    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]
+        && [across_sram $driver_x $driver_y $x $y $macros]} {
       lappend far $iterm
       incr sum_x $x
       incr sum_y $y
+    } else {
+      lappend near $iterm
     }
   }
   if {[llength $far] == 0} {
     continue
   }
-  insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [$net getName] \
-    -load_pins [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-    -location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]] \
-    -buffer_name clk_far_buffer -net_name clk_far_net
-  incr moved [llength $far]
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  set master [$driver_inst getMaster]
+  set input_net "NULL"
+  if {[string match sg13g2_buf* [$master getName]]} {
+    set input_net [[$driver_inst findITerm A] getNet]
+  }
+
+  if {$input_net ne "NULL" && [llength $near] == 0} {
+    $driver_inst setLocation $far_x $far_y
+    incr moved
+  } elseif {$input_net ne "NULL" && [llength [$input_net getITerms]] <= 8} {
+    set twin [odb::dbInst_create $block $master [$driver_inst getName]_far]
+    set twin_net [odb::dbNet_create $block [$net getName]_far]
+    $twin_net setSigType CLOCK
+    $twin setLocation $far_x $far_y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr twins
+  } else {
+    insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [$net getName] -load_pins [pin_names $far] \
+      -location [list [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}]] \
+      -buffer_name clk_far_buffer -net_name clk_far_net
+    incr gated
+  }
 }
-utl::info FLW 983 "$moved registers across an SRAM from their clock driver moved behind a buffer of their own."
+utl::info FLW 983 "Leaves across an SRAM: $moved buffers moved to their registers, $twins split by a twin, $gated clock gate branches buffered."
+
+# SPARE FLOPS
+# The tree builder leaves the spare flops on the port's net, since they drive
+# nothing. Each joins the nearest leaf with room under the fanout limit.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == $sinks && $sinks < 8} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance && [llength [$net getITerms]] <= 8} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr joined
+}
+utl::info FLW 984 "Spare flops joined to a leaf of the tree: $joined."

@@ -71,104 +71,119 @@ proc worst_slack {names} {
   return $worst
 }
 
-# CANDIDATES
+# CANDIDATES AND CLONES
 # Core clock registers only. Ring registers feed the core across a crossing,
 # whose registers must stay as the RTL has them. clock_source is the one of
 # scan_stitch.tcl, which runs first.
-estimate_parasitics -placement
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL" || [clock_source [[$inst findITerm CLK] getNet]] ne "clk"} {
-    continue
-  }
-  lassign [fanout_tree $net] loads buffers
-  if {[llength $loads] > $max_loads} {
-    lappend candidates [list $inst $net $loads $buffers [worst_slack [list [$inst getName]]]]
-  }
-}
-
-# CLONES
+#
 # The buffers go first, and every sink hangs on the register again. Each group
 # of sinks then gets its own copy of the register, placed at the middle of the
 # group, and the group nearest to the original stays with it. A clone copies
 # the scan inputs as well, so it shifts the same data as the original.
 # Resizing buffers the new nets again where they still need it.
-set cloned {}
-foreach candidate $candidates {
-  lassign $candidate inst net loads buffers slack_before
-  set name [$inst getName]
-  foreach buffer $buffers {
-    set buffer_net [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    if {[llength [$buffer_net getITerms]] == 0} {
-      odb::dbNet_destroy $buffer_net
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set groups [split_loads $loads [expr {([llength $loads] + $max_loads - 1) / $max_loads}]]
-  lassign [$inst getLocation] inst_x inst_y
-
-  set nearest 0
-  set nearest_distance 1e30
-  for {set i 0} {$i < [llength $groups]} {incr i} {
-    lassign [load_location [lindex [lindex $groups $i] 0]] x y
-    set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $i
-      set nearest_distance $distance
-    }
-  }
-
-  set names [list $name]
-  set fanout_after {}
-  set copy 0
-  for {set i 0} {$i < [llength $groups]} {incr i} {
-    set group [lindex $groups $i]
-    if {$i == $nearest} {
-      lappend fanout_after [llength $group]
+#
+# A clone also loads the registers that feed its original, so the search is
+# repeated until no register is over the limit.
+set cloned [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
-    incr copy
-    set clone [odb::dbInst_create $block [$inst getMaster] "${name}_clone$copy"]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK")} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [clock_source [[$inst findITerm CLK] getNet]] ne "clk"} {
+      continue
+    }
+    lassign [fanout_tree $net] loads buffers
+    if {[llength $loads] > $max_loads} {
+      lappend candidates [list $inst $net $loads $buffers [worst_slack [list [$inst getName]]]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+
+  foreach candidate $candidates {
+    lassign $candidate inst net loads buffers slack_before
+    set name [$inst getName]
+    foreach buffer $buffers {
+      set buffer_net [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      if {[llength [$buffer_net getITerms]] == 0} {
+        odb::dbNet_destroy $buffer_net
       }
     }
-    set clone_net [odb::dbNet_create $block "${name}_clone${copy}_q"]
-    [$clone findITerm Q] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
+    foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $clone_net
-      lassign [load_location $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      $iterm connect $net
     }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    lappend names [$clone getName]
-    lappend fanout_after [llength $group]
+    set groups [split_loads $loads [expr {([llength $loads] + $max_loads - 1) / $max_loads}]]
+    lassign [$inst getLocation] inst_x inst_y
+
+    set nearest 0
+    set nearest_distance 1e30
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [load_location [lindex [lindex $groups $i] 0]] x y
+      set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $i
+        set nearest_distance $distance
+      }
+    }
+
+    set copy 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {$i == $nearest} {
+        continue
+      }
+      incr copy
+      while {[$block findInst "${name}_clone$copy"] ne "NULL"} {
+        incr copy
+      }
+      set clone [odb::dbInst_create $block [$inst getMaster] "${name}_clone$copy"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK")} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set clone_net [odb::dbNet_create $block "${name}_clone${copy}_q"]
+      [$clone findITerm Q] connect $clone_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [lindex $groups $i] {
+        $iterm disconnect
+        $iterm connect $clone_net
+        lassign [load_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $clone setLocation [expr {$sum_x / [llength [lindex $groups $i]]}] [expr {$sum_y / [llength [lindex $groups $i]]}]
+      $clone setPlacementStatus PLACED
+    }
+    if {![dict exists $cloned $name]} {
+      dict set cloned $name [list [llength $loads] $slack_before]
+    }
   }
-  lappend cloned [list $name [llength $loads] $fanout_after $slack_before $names]
+  utl::info FLW 942 "Cloning pass $pass: [llength $candidates] registers over $max_loads loads."
 }
 
 # CLONE LIST
+# A register cloned in a later pass keeps its first fanout and slack, and
+# its row gives the loads of every copy at the end.
 estimate_parasitics -placement
 set clone_list [open $::env(REPORTS_DIR)/clone_list.tsv w]
 puts $clone_list "register\tfanout_before\tfanout_after\tslack_before_ns\tslack_after_ns"
-foreach entry $cloned {
-  lassign $entry name fanout_before fanout_after slack_before names
+dict for {name entry} $cloned {
+  lassign $entry fanout_before slack_before
+  set names [list $name]
+  for {set copy 1} {[$block findInst "${name}_clone$copy"] ne "NULL"} {incr copy} {
+    lappend names "${name}_clone$copy"
+  }
+  set fanout_after [lmap copy_name $names {llength [lindex [fanout_tree [[[$block findInst $copy_name] findITerm Q] getNet]] 0]}]
   puts $clone_list [format "%s\t%d\t%s\t%.3f\t%.3f" $name $fanout_before [join $fanout_after ,] \
     $slack_before [worst_slack $names]]
 }
 close $clone_list
-utl::info FLW 941 "Cloned [llength $cloned] registers with more than $max_loads loads."
+utl::info FLW 941 "Cloned [dict size $cloned] registers with more than $max_loads loads."

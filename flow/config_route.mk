@@ -27,6 +27,14 @@ export HOLD_SLACK_MARGIN = 0.08
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 
+# A signal driver with more than 0.6 ns of output slew on a path with less
+# than 0.2 ns of slack, or with more than 1.5 ns on any path, gets a buf_4
+# that takes its whole wire. On run R3, 34 such drivers were left to the ECO.
+export SLOW_DRIVER_SLEW   = 0.6
+export SLOW_DRIVER_SLACK  = 0.2
+export SLOW_DRIVER_LOADED = 1.5
+export SLOW_DRIVER_BUFFER = sg13g2_buf_4
+
 # Timing repair on the global routes is done in flow/global_route_post.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 

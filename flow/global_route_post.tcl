@@ -21,6 +21,18 @@ route_changes
 repair_timing_helper -setup
 utl::info FLW 994 "Removed [remove_rebuffer_chains 3] buffers in rebuffer chains."
 route_changes
+
+# SLOW DRIVERS
+# A weak driver at the near end of a long route is buffered as a whole,
+# since sizing cannot mend it and the later repairs judge it on estimates.
+source $flow_dir/slow_drivers.tcl
+set slow [buffer_slow_drivers $::env(SLOW_DRIVER_SLEW) $::env(SLOW_DRIVER_SLACK) \
+  $::env(SLOW_DRIVER_LOADED) $::env(SLOW_DRIVER_BUFFER) slow_driver]
+foreach entry $slow {
+  utl::info FLW 972 [format "Slow driver %s: slew %.3f ns, slack %s, buffered." {*}$entry]
+}
+route_changes
+
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
 repair_design -slew_margin 20 -cap_margin 20

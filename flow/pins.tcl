@@ -59,9 +59,8 @@ proc snap {value pitch} {
 }
 
 # WEST EDGE
-# Symbol input and the core clock, above the west column, with the clock in
-# the middle of the group.
-set west_pins [concat [bus sym_tdata 8] sym_tvalid clk [lrange [bus sym_tdata 16] 8 end]]
+# Symbol input above the west column.
+set west_pins [concat [bus sym_tdata 16] sym_tvalid]
 # The strip above the column is what is left of the outline's height, so the
 # pitch shrinks from eight tracks to fit it.
 set west_tracks [expr {min(8, int(($die_y1 - $column_top - 10.0) / ($y_pitch * ([llength $west_pins] - 1))))}]
@@ -73,6 +72,15 @@ foreach name $west_pins {
     -location [list [expr {$pin_length / 2}] $y]
   set y [expr {$y + $west_step}]
 }
+
+# NORTH EDGE
+# The core clock enters alone at the head of the corridor, so that its trunk
+# runs straight down the corridor to the root near the centre of the sinks.
+# No other pin is on this edge, which leaves the chip room for a spaced or
+# shielded route to it.
+set clock_x [snap [expr {($corridor_west + $corridor_east) / 2}] $x_pitch]
+place_pin -pin_name clk -layer $vertical_layer -pin_size [list [expr {2 * $pin_width}] $pin_length] \
+  -location [list $clock_x [expr {$die_y1 - $pin_length / 2}]]
 
 # NOTCH
 # LLR output on both inner edges of the notch, close to its inner corner,

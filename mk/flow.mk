@@ -21,13 +21,12 @@ FLOW_TOOLS = $(eval FLOW_TOOLS := $(shell { openroad -version; yosys -V; } 2>&1 
 
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) constraints/dmap_func.sdc flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl layer_rc.tcl)
-GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone.tcl tie_share.tcl scan_control_tree.tcl)
+GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone.tcl tie_share.tcl scan_control_tree.tcl spares.tcl port_buffers.tcl)
 PLACE_INPUTS     = flow/detail_place_post.tcl
 CTS_INPUTS       = flow/config_route.mk $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl)
-GRT_INPUTS       = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl)
+GRT_INPUTS       = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl slow_drivers.tcl)
 ECO_INPUTS       = $(addprefix flow/,eco.tcl eco_steps.tcl eco.mk)
-FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl)
-VIEWS_INPUTS     = flow/views_liberty.tcl flow/views_lef.tcl constraints/dmap_shift.sdc
+FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl clock_figures.tcl)
 
 SYNTH_KEY     = $(eval SYNTH_KEY := $(shell { echo $(FLOW_TOOLS) '$(FLOW_ARGS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-16))$(SYNTH_KEY)
 FLOORPLAN_KEY = $(eval FLOORPLAN_KEY := $(shell { echo $(SYNTH_KEY); cat $(FLOORPLAN_INPUTS); } | sha256sum | cut -c1-16))$(FLOORPLAN_KEY)
@@ -38,7 +37,6 @@ GRT_KEY       = $(eval GRT_KEY := $(shell { echo $(CTS_KEY); cat $(GRT_INPUTS); 
 ROUTE_KEY     = $(eval ROUTE_KEY := $(shell echo $(GRT_KEY) route | sha256sum | cut -c1-16))$(ROUTE_KEY)
 ECO_KEY       = $(eval ECO_KEY := $(shell { echo $(ROUTE_KEY); cat $(ECO_INPUTS); } | sha256sum | cut -c1-16))$(ECO_KEY)
 FINAL_KEY     = $(eval FINAL_KEY := $(shell { echo $(ECO_KEY); cat $(FINAL_INPUTS); } | sha256sum | cut -c1-16))$(FINAL_KEY)
-VIEWS_KEY     = $(eval VIEWS_KEY := $(shell { echo $(FINAL_KEY); cat $(VIEWS_INPUTS); } | sha256sum | cut -c1-16))$(VIEWS_KEY)
 
 # A stage that runs first removes its own stamps and those after it, so that
 # no older stamp can stand for what is now in the results. Its own stamp is
@@ -61,7 +59,6 @@ global-route: $(FLOW_STAMPS)/grt.$(GRT_KEY)
 route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
 final gds: $(FLOW_STAMPS)/final.$(FINAL_KEY)
-views: $(FLOW_STAMPS)/views.$(VIEWS_KEY)
 
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
 	$(call flow_stage,synth floorplan gpl place $(LATE_STAGES),do-yosys-canonicalize do-yosys do-1_synth)
@@ -122,29 +119,10 @@ $(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FLOW_RESULTS)/6_final.spef > $(FLOW_RESULTS)/6_final_fast.spef
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final_typ.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
-	@cat $(FLOW_REPORTS)/6_final_timing.txt
-	@touch $@
-
-# HAND-OFF VIEWS
-VIEWS := build/views
-VIEW_CORNERS := slow fast typ
-
-$(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
-	@rm -f $(FLOW_STAMPS)/views.*
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dmap.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dmap.v
-	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
-	grep -v '^set_driving_cell' constraints/dmap_func.sdc > $(FLOW_RESULTS)/dmap_func_undriven.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS)/dmap_$$corner.spef && \
-	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/dmap_$$corner.spef VIEW_SDC=$(FLOW_RESULTS)/dmap_func_undriven.sdc \
-	    VIEW_OUT=$(VIEWS)/dmap_$$corner.lib \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	for corner in slow typ fast; do \
+	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=6_clock_$$corner > /dev/null || exit 1; \
 	done
-	VIEW_OUT=$(VIEWS)/dmap.lef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
-	cp $(FLOW_REPORTS)/clone_list.tsv $(VIEWS)/dmap_clones.tsv
-	@ls -l $(VIEWS)
+	@cat $(FLOW_REPORTS)/6_final_timing.txt $(FLOW_REPORTS)/6_clock_*.txt
 	@touch $@
 
 # CI

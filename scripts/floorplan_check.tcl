@@ -242,8 +242,9 @@ result keepouts [expr {[llength $intruders] == 0 && $behind_p3}] \
   "cells inside an SRAM halo or a blockage: [llength $intruders] [lrange $intruders 0 2], space behind P3 blocked: $behind_p3"
 
 # PINS
-# West edge above the west column, notch edges within 200 um of the inner
-# corner, south edge across the corridor. Pins stay on Metal2 to Metal5.
+# West edge above the west column, the core clock on the north edge at the
+# head of the corridor, notch edges within 200 um of the inner corner, south
+# edge across the corridor. Pins stay on Metal2 to Metal5.
 set column_top 0
 foreach inst $west {
   set column_top [expr {max($column_top, [um [[$inst getBBox] yMax]])}]
@@ -267,8 +268,10 @@ foreach bterm [$block getBTerms] {
   }
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {[string match sym_* $name] || $name eq "clk"} {
+  if {[string match sym_* $name]} {
     set ok [expr {[$box xMin] == [$die xMin] && $y > $column_top}]
+  } elseif {$name eq "clk"} {
+    set ok [expr {[$box yMax] == [$die yMax] && $x > [um $corridor_x0] && $x < [um $corridor_x1]}]
   } elseif {[string match llr_* $name]} {
     set on_floor [expr {abs([um [$box yMax]] - $notch_y) < 0.01 && $x >= $notch_x && $x - $notch_x <= 200}]
     set on_wall [expr {abs([um [$box xMax]] - $notch_x) < 0.01 && $y >= $notch_y && $y - $notch_y <= 200}]
@@ -363,7 +366,14 @@ proc reached {net} {
 
 set scan_flops 0
 set clones 0
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {[string match *_clone* [$inst getName]]} {
@@ -457,7 +467,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 }
 result scan_chains [expr {[llength $chain_problems] == 0 && $chained + $clones == $scan_flops}] \
-  "8 chains, 0 to 6 on clk and 7 on ring_clk, $chained flops chained, $clones clones, $scan_flops scan flops: [join $chain_problems {; }]"
+  "8 chains, 0 to 6 on clk and 7 on ring_clk, $chained flops chained, $clones clones, $scan_flops scan flops, $spare_flops spare flops off the chains: [join $chain_problems {; }]"
 
 # VERDICT
 foreach line $results {

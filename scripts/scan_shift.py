@@ -441,10 +441,14 @@ def check_structure(netlist, chains):
                clock_port(netlist, netlist.pin_net(index, "CLK")))
         twins[key] = index
     copies = 0
+    spares = 0
     for index, (cell, name, pins) in enumerate(netlist.instances):
         ports = netlist.cell_ports[cell]
         sequential = "CLK" in ports["input"] and ports["output"] & {"Q", "Q_N"}
         if not sequential or index in owner:
+            continue
+        if name.startswith("spare_"):
+            spares += 1
             continue
         if "SCD" not in ports["input"]:
             problems.append(f"{name} is a {cell}, which has no scan input")
@@ -456,7 +460,7 @@ def check_structure(netlist, chains):
             copies += 1
         else:
             problems.append(f"scan flop {name} is on no chain")
-    return problems, copies
+    return problems, copies, spares
 
 
 # SIMULATION
@@ -512,14 +516,14 @@ def main():
         print(f"scan-shift structure: FAIL, {error}")
         return 1
 
-    problems, copies = check_structure(netlist, chains)
+    problems, copies, spares = check_structure(netlist, chains)
     total = sum(len(flops) for flops, _ in chains)
     if problems:
         shown = "; ".join(problems[:5]) + (f"; and {len(problems) - 5} more" if len(problems) > 5 else "")
         print(f"scan-shift structure: FAIL, {len(problems)} problems: {shown}")
     else:
         print(f"scan-shift structure: pass, {total} flops on {len(chains)} chains, "
-              f"{copies} cloned flops off the chains shift with their originals")
+              f"{copies} cloned flops off the chains shift with their originals, {spares} spare flops off the chains")
 
     try:
         results = simulate(netlist, chains, Path(options.work), options.seed)

@@ -1,0 +1,91 @@
+# HAND-OFF VIEWS
+# Every view comes from the final database of the flow and lands in build/views. The text views are committed
+# in views/ by make views-commit, and the sign-off compares the two ([[rebuilt]] in signoff/dmap.toml). GDS,
+# netlist and SPEF stay out of the repository, and views/MANIFEST.md5 holds their sums.
+VIEWS := build/views
+VIEW_CORNERS := slow fast typ
+VIEWS_OPENROAD = openroad -no_init -exit -threads 1
+
+VIEWS_INPUTS = flow/views_liberty.tcl flow/views_lef.tcl constraints/dmap_shift.sdc scripts/stage_report.tcl \
+               $(addprefix flow/,views_pins.tcl views_scan_chains.tcl views_spares.tcl)
+VIEWS_KEY    = $(eval VIEWS_KEY := $(shell { echo $(FINAL_KEY); cat $(VIEWS_INPUTS); } | sha256sum | cut -c1-16))$(VIEWS_KEY)
+
+# Text views, committed. The hand-off SDCs join them once they are written.
+VIEW_TEXT = dmap.lef $(VIEW_CORNERS:%=dmap_%.lib) dmap_pins.tsv dmap_scan_chains.txt dmap_clones.tsv \
+            dmap_spares.tsv dmap_stages.rst
+VIEW_BINARY = dmap.gds dmap.v $(VIEW_CORNERS:%=dmap_%.spef)
+VIEWS_BUILD ?= checkout $(shell git describe --always --dirty 2>/dev/null || echo unknown), flow key final.$(FINAL_KEY)
+
+.PHONY: views views-commit clone-check
+
+# TIMING VIEWS
+# Liberty of each corner and the constraints of each mode, written into $(VIEWS).
+define views_timing
+	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
+	grep -v '^set_driving_cell' constraints/dmap_func.sdc > $(FLOW_RESULTS)/dmap_func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/dmap_$$corner.spef VIEW_SDC=$(FLOW_RESULTS)/dmap_func_undriven.sdc \
+	    VIEW_OUT=$(VIEWS)/dmap_$$corner.lib \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	done
+endef
+
+views: $(FLOW_STAMPS)/views.$(VIEWS_KEY)
+
+$(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
+	@rm -f $(FLOW_STAMPS)/views.*
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+
+# LAYOUT, NETLIST, PARASITICS
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dmap.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dmap.v
+	for corner in $(VIEW_CORNERS); do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS)/dmap_$$corner.spef || exit 1; done
+
+# LIBERTY AND CONSTRAINTS
+	$(views_timing)
+
+# ABSTRACT AND PINS
+	VIEW_OUT=$(VIEWS)/dmap.lef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_OUT=$(VIEWS)/dmap_pins.tsv $(VIEWS_OPENROAD) flow/views_pins.tcl
+
+# SCAN CHAINS AND CLONES
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_OUT=$(VIEWS)/dmap_scan_chains.txt $(VIEWS_OPENROAD) flow/views_scan_chains.tcl
+	cp $(FLOW_REPORTS)/clone_list.tsv $(VIEWS)/dmap_clones.tsv
+
+# STAGE REPORT
+# Written by make stages on the final database at the slow corner, then copied.
+	$(MAKE) --no-print-directory stages STAGE_DB=$(FLOW_RESULTS)/6_final.odb \
+	  STAGE_SPEF=$(FLOW_RESULTS)/6_final_slow.spef STAGE_TREE=1 > /dev/null
+	cp $(STAGE_OUT) $(VIEWS)/dmap_stages.rst
+
+# SPARE CELLS
+# Last, because a layout without spare cells is no hand-off: the step fails, and every other view is there
+# to read.
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_OUT=$(VIEWS)/dmap_spares.tsv $(VIEWS_OPENROAD) flow/views_spares.tcl
+
+	@ls -l $(VIEWS)
+	@touch $@
+
+# COMMITTED VIEWS
+# Copies the text views of build/views into views/ and records the sums of the others with the build they came
+# from. Every text view must be there.
+views-commit: views
+	@missing=$$(for view in $(VIEW_TEXT) $(VIEW_BINARY); do test -f $(VIEWS)/$$view || echo $$view; done); \
+	if [ -n "$$missing" ]; then echo "views-commit: FAIL missing in $(VIEWS): $$missing"; exit 1; fi
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_TEXT)) views/
+	{ echo "# MD5 of the uncommitted views in $(VIEWS), $(VIEWS_BUILD)"; \
+	  echo "# Check with: cd $(VIEWS) && md5sum -c ../../views/MANIFEST.md5"; \
+	  cd $(VIEWS) && md5sum $(VIEW_BINARY); } > views/MANIFEST.md5
+	@ls -l views
+
+# CLONE LIST
+# Every clk datapath register above 16 loads on the final database is cloned and listed, and every row of the
+# list names a register with exactly its clones.
+CLONE_DB   ?= $(FLOW_RESULTS)/6_final.odb
+CLONE_LIST ?= $(FLOW_REPORTS)/clone_list.tsv
+
+clone-check:
+	@mkdir -p $(CHECKS_WORK)/clones
+	@$(call openroad_check,clone-check,scripts/clone_check.tcl,$(CHECKS_WORK)/clones/clone_check.log, \
+	    CLONE_DB="$(CLONE_DB)" CLONE_LIST="$(CLONE_LIST)")
