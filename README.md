@@ -16,7 +16,12 @@ column, two under the notch, and the corridor between them.
 
 ## Status
 
-The design is **signed off**: `make signoff` on commit e50d9b9 gave
+The layout that main now builds is **not signed off yet**. It moves `clk` to
+the north edge, keeps every clock leaf on one side of the SRAMs, adds spare
+cells and a third mode, `capture`, and its run is in progress. Until it signs
+off, the signed-off design is the one below: commit e50d9b9, run R6.
+
+The design of commit e50d9b9 is **signed off**: `make signoff` on commit e50d9b9 gave
 `SIGNOFF PASS dmap: 30 passed; not applicable: frozen, rebuilt, levels,
 faults` for the layout of run R6 (flow of commit ef6e7c9, RTL of commit
 c4d04b0), both modes at the slow, typical and fast corners with extracted
