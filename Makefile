@@ -22,7 +22,8 @@ help:
 	@echo "make flow-ci       flow through global placement with its own checks"
 	@echo "make floorplan-check  floorplan and scan rules on the placed design"
 	@echo "make own-checks    scan shift, four-state reset, electromigration and update loop"
-	@echo "make views         hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC, clone list"
+	@echo "make views         hand-off views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, stage report, lists"
+	@echo "make views-commit  copy the text views into views/ with the MD5 manifest of the others"
 	@echo "make signoff       every result from the RTL: flow to GDS, views, signoff run, own checks, stage report"
 
 # FUNCTION
@@ -36,8 +37,8 @@ signoff-early: global-place
 # SIGN-OFF
 # The whole chain from the RTL: the flow to GDS and the hand-off views, the
 # sign-off command over every check, then the project's own checks on its
-# layout and parasitics, the stage report, the floorplan and scan rules and
-# the utilization of the routed L. Every part runs, so that one miss does not
+# layout and parasitics, the stage report, the floorplan and scan rules, the
+# utilization of the routed L, the clone list and the hand-off SDCs. Every part runs, so that one miss does not
 # hide another, and the target fails if any part did. SIGNOFF_FLAGS passes
 # --record or --release to the sign-off command.
 SIGNOFF_OUT   := build/signoff/dmap
@@ -51,6 +52,8 @@ signoff: views
 	$(MAKE) --no-print-directory stages STAGE_DB=$(SIGNOFF_OUT)/layout/final.odb \
 	  STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef STAGE_TREE=1 || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check utilization-final || failed=1; \
+	$(MAKE) --no-print-directory clone-check CLONE_DB=$(SIGNOFF_OUT)/layout/final.odb || failed=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: FAIL, see above"; fi; \
 	exit $$failed
 

@@ -1,25 +1,28 @@
 Constraints
 ===========
 
-The block has two clocks and is timed in two modes. In functional operation
-``clk`` runs at 136 MHz and ``ring_clk`` at 25 MHz, and the two are
-asynchronous. In scan shift the tester drives both at 25 MHz, in phase. Each
-mode has its own SDC, and both are written so that the same file serves
-before and after clock tree synthesis.
+The block has two clocks and is timed in three modes. In functional
+operation ``clk`` runs at 136 MHz and ``ring_clk`` at 25 MHz, and the two are
+asynchronous. In scan shift and scan capture the tester drives both at
+25 MHz, in phase. Each mode has its own SDC, and each is written so that the
+same file serves before and after clock tree synthesis.
 
-=====  ==========================  ========  =================  ==========================
-mode   file                        ``clk``   ``ring_clk``       ``scan_en``, ``scan_mode``
-=====  ==========================  ========  =================  ==========================
-func   constraints/dmap_func.sdc   7.352 ns  40 ns, async       0, 0
-shift  constraints/dmap_shift.sdc  40 ns     40 ns, in phase    1, 1
-=====  ==========================  ========  =================  ==========================
+=======  ============================  ========  =================  ==========================
+mode     file                          ``clk``   ``ring_clk``       ``scan_en``, ``scan_mode``
+=======  ============================  ========  =================  ==========================
+func     constraints/dmap_func.sdc     7.352 ns  40 ns, async       0, 0
+shift    constraints/dmap_shift.sdc    40 ns     40 ns, in phase    1, 1
+capture  constraints/dmap_capture.sdc  40 ns     40 ns, in phase    timed, 1
+=======  ============================  ========  =================  ==========================
 
 The flow is driven by the func file. The shift file is read only at sign-off.
+The capture file is also read by flow/capture_hold.tcl, which repairs the
+hold of ``scan_en`` in the flow (see Scan capture below).
 
 Clocks and margins
 ------------------
 
-Both modes take the specification's margins:
+Every mode takes the specification's margins:
 
 - setup uncertainty of 0.22 ns on ``clk`` and 1.0 ns on ``ring_clk``, and a
   hold uncertainty of 0.05 ns on both;
@@ -28,9 +31,9 @@ Both modes take the specification's margins:
 
 Clocks are ideal until the tree is built. Every input, clocks included, is
 driven by sg13g2_buf_2. The loads are 10 fF on the symbol and LLR ports in
-func and 20 fF on every other port, and on every port in shift. A load is
-also set on inputs, because it is the outside wire that the driving cell
-sees.
+func and 20 fF on every other port, and on every port in the test modes. A
+load is also set on inputs, because it is the outside wire that the driving
+cell sees.
 
 Port budgets
 ------------
@@ -53,8 +56,8 @@ ports                    clock           period    outside   inside
 ``sym_*`` in             ``clk``         7.352 ns  3.3 ns    3.832 ns
 ``llr_*`` out            ``clk``         7.352 ns  2.6 ns    4.532 ns
 south edge, func         ``ring_clk``    40 ns     20 ns     19 ns
-chains 0 to 6, shift     ``clk``         40 ns     20 ns     19.78 ns
-chain 7, shift           ``ring_clk``    40 ns     20 ns     19 ns
+chains 0 to 6, test      ``clk``         40 ns     20 ns     19.78 ns
+chain 7, test            ``ring_clk``    40 ns     20 ns     19 ns
 =======================  ==============  ========  ========  ========
 
 The south edge takes ``rst_n``, ``ring_rst_n``, ``ring_in_*``,
@@ -67,17 +70,18 @@ Every minimum delay is 0 ns, so a port register must clock no later than the
 mean by more than its path delay less the hold time. The clocks check of the
 sign-off holds port registers near the mean, which keeps this safe.
 
-In shift each port is timed against the clock of the chain or logic behind
-it:
+In shift and capture each port is timed against the clock of the chain or
+logic behind it:
 
 - ``clk``: ``sym_*``, ``llr_*``, ``rst_n``, ``scan_in[0]`` to ``[6]`` and
   ``scan_out[0]`` to ``[6]``;
 - ``ring_clk``: ``ring_*``, ``ring_rst_n``, ``scan_in[7]``,
   ``scan_out[7]``, ``scan_en`` and ``scan_mode``.
 
-``scan_en`` and ``scan_mode`` reach both domains but are held by case
-analysis in both modes, so their clock only matters to the sign-off checks,
-and we keep them with the south edge.
+``scan_en`` and ``scan_mode`` reach both domains and stay with the south
+edge. ``scan_mode`` is held by case analysis in every mode, and ``scan_en``
+in func and shift. In capture ``scan_en`` is an ordinary input of
+``ring_clk``.
 
 Crossings
 ---------
@@ -151,25 +155,107 @@ functional input. A path between the clocks is then never captured in shift,
 and its hold check would only measure the difference in insertion delay
 between the two trees, which are built separately. We waive hold between the
 two clocks in shift with ``set_false_path -hold`` and keep setup timed at the
-shift period.
+shift period. On the layout of run R6 every one of these paths ends on the
+functional data pin of a flop (363 from ``ring_clk`` to ``clk`` and 131 the
+other way), none on a scan input, reset, clock gate or SRAM pin, so the
+reason holds.
+
+Scan capture
+------------
+
+In capture the tester drops ``scan_en`` after the last shift edge, pulses a
+clock once so that every flop of that domain takes its functional input, and
+raises ``scan_en`` again for the next shift. Both clocks are defined at 40 ns
+in phase as in shift, and ``scan_mode`` is held at 1, so the reset
+synchronizers are bypassed and the SRAM enables are held low. ``scan_en`` is
+left free and timed as an input of ``ring_clk`` with the south-edge budget.
+Its tree (448 buffers) is thereby timed at every scan flop and clock gate,
+at 3,123 ``SCE`` pins (3,088 flops and 35 clock gates). Every other port
+keeps its clock from shift.
+
+The patterns follow one capture rule:
+
+- each capture cycle pulses exactly one clock domain, ``clk`` or
+  ``ring_clk``, never both.
+
+A register path between the clocks is then launched at the last shift edge
+and captured at least one test period later, which is the setup check at
+40 ns. No capture edge launches data into the other domain in the cycle in
+which that domain captures, so the hold check between the two clocks would
+only measure the difference in insertion delay between the trees. We waive
+it with ``set_false_path -hold`` from the registers of one clock to the
+registers of the other. The waiver names registers, so it leaves every port
+path in place, ``scan_en`` included.
+
+``scan_en`` may change at the mean ``ring_clk`` arrival, 0.86 ns after the
+clock edge at the slow corner, while ``clk`` reaches its registers 2.80 ns
+after the edge on average and its latest flops 3.47 ns after it. Its hold
+check therefore binds at the ``clk`` flops, and on the layout of run R6 it
+misses:
+
+=======  ==============  ==============  ======================
+corner   worst hold      endpoints       worst setup (capture)
+=======  ==============  ==============  ======================
+slow     -0.651 ns       2,305 of 9,321  12.831 ns
+typ      -0.685 ns       2,538 of 9,321  15.345 ns
+fast     -0.639 ns       2,644 of 9,321  16.734 ns
+=======  ==============  ==============  ======================
+
+The worst path runs from ``scan_en`` through the four levels of its tree to
+the ``SCE`` of ``s10_valid`` (a clone), and every miss is on a path from
+``scan_en``. Setup on ``scan_en`` has 16 ns to spare.
+
+flow/capture_hold.tcl is written to repair this in the flow, after the tree
+and again after global routing. It reads the capture file
+over the func one, puts a chain of delay cells (``sg13g2_dlygate4sd3_1``)
+between the port and the root of the ``scan_en`` tree until the hold slack of
+``scan_en`` reaches the hold margin at every corner of the session, and
+reads the func file back. In func and shift ``scan_en`` is held by case
+analysis, so the chain changes no timing there. On the clock tree database
+of run R6 and on its global route database, the script was run on copies
+(the flow itself has not yet been run with it). A second run on the repaired
+clock tree database added no cell.
+
+=============  =====  ==============  ==============  ======================
+database       cells  ``scan_en``     ``scan_en``     func slack, setup slow
+                      hold, slow      hold, fast      and hold fast
+=============  =====  ==============  ==============  ======================
+4_cts          3      -0.700 > 1.013  -0.540 > 0.177  0.003 and 0.081, kept
+5_1_grt        4      -0.889 > 1.428  -0.854 > 0.227  -0.086 and 0.029, kept
+=============  =====  ==============  ==============  ======================
+
+The clock tree figures use placement estimates and the global route figures
+the global routes, each read afresh in a capture session after the repair.
+Func setup, hold and total negative slack read the same before and after at
+both corners.
+
+Note that ``rst_n`` and ``scan_in`` of chains 0 to 6 are timed against
+``ring_clk`` in func and against ``clk`` in capture. The sign-off helper
+refuses to move an input delay that has a reference pin to another clock,
+so within a flow session those ports keep their func delays while capture
+is read. The script repairs only ``scan_en`` paths, which these do not
+affect.
 
 Exceptions
 ----------
 
 Each exception has its reason beside it in the SDC. In summary:
 
-=====  ============================  ===============================  ==========================================
-mode   command                       objects                          reason
-=====  ============================  ===============================  ==========================================
-func   ``set_case_analysis 0``       ``scan_en``, ``scan_mode``       functional operation
-func   ``set_max_delay`` 7.352 ns    ``ring_clk`` to ``clk``          crossing bound, one core period
-func   ``set_max_delay`` 40 ns       ``clk`` to ``ring_clk``          crossing bound, one ring period
-func   ``set_false_path -hold``      both directions                  no hold between asynchronous clocks
-func   ``set_max_delay`` 27.352 ns   ``rst_n``, ``scan_in[0:6]``      reset synchronizer and unused scan
-                                     to ``clk``                       inputs behind south-edge ports
-shift  ``set_case_analysis 1``       ``scan_en``, ``scan_mode``       scan shift
-shift  ``set_false_path -hold``      both directions                  no path between the clocks is captured
-=====  ============================  ===============================  ==========================================
+=======  ============================  ===============================  ==========================================
+mode     command                       objects                          reason
+=======  ============================  ===============================  ==========================================
+func     ``set_case_analysis 0``       ``scan_en``, ``scan_mode``       functional operation
+func     ``set_max_delay`` 7.352 ns    ``ring_clk`` to ``clk``          crossing bound, one core period
+func     ``set_max_delay`` 40 ns       ``clk`` to ``ring_clk``          crossing bound, one ring period
+func     ``set_false_path -hold``      both directions                  no hold between asynchronous clocks
+func     ``set_max_delay`` 27.352 ns   ``rst_n``, ``scan_in[0:6]``      reset synchronizer and unused scan
+                                       to ``clk``                       inputs behind south-edge ports
+shift    ``set_case_analysis 1``       ``scan_en``, ``scan_mode``       scan shift
+shift    ``set_false_path -hold``      both directions                  no path between the clocks is captured
+capture  ``set_case_analysis 1``       ``scan_mode``                    reset bypass, SRAM enables held low
+capture  ``set_false_path -hold``      registers of one clock to        capture rule, one domain pulsed in each
+                                       registers of the other           capture cycle
+=======  ============================  ===============================  ==========================================
 
 There is no multicycle path and no false path inside one clock. The update
 loop of the centroid table is an ordinary single-cycle path.
@@ -190,6 +276,59 @@ and leaves one copy of each exception.
 OpenSTA warns that no common period was found between ``clk`` and
 ``ring_clk``. That is expected, because every path between them is bounded
 by the exceptions above.
+
+Hand-off SDCs
+-------------
+
+The SDCs above hang their port delays on a register inside the block, which
+only the sign-off tools can do. The hand-off SDCs stand alone instead. There
+is one for each mode and corner (``build/views/dmap_MODE_CORNER.sdc``),
+written by flow/views_sdc.tcl from the mode's SDC and the routed layout. The
+clocks are defined on their ports and propagated, and every port delay
+counts from the clock edge at the port. The block's insertion delay at that
+corner, taken at the same reference register and with the derates, is part
+of each number:
+
+- an input delay adds the late arrival to its maximum and the early arrival
+  to its minimum;
+- an output delay subtracts the late arrival from its maximum and the early
+  arrival from its minimum, so output delays come out negative where the
+  budget is smaller than the insertion delay.
+
+For example, the symbol inputs at the slow corner take ``-max`` 3.3 +
+2.938 = 6.238 ns and ``-min`` 2.658 ns against ``clk``, and the LLR outputs
+``-max`` 2.6 - 2.938 = -0.338 ns and ``-min`` -2.658 ns. The integrator must
+not add the block's insertion delay again. The arrivals on run R6 are:
+
+==========  ======================  ======================
+corner      ``clk``, early to late  ``ring_clk``
+==========  ======================  ======================
+slow        2.658 to 2.938 ns       0.816 to 0.902 ns
+typ         1.712 to 1.892 ns       0.516 to 0.570 ns
+fast        1.178 to 1.302 ns       0.347 to 0.384 ns
+==========  ======================  ======================
+
+The exceptions and their reasons are carried over from the mode's SDC
+unchanged. scripts/handoff_sdc_check.tcl reads each hand-off SDC into a bare
+OpenSTA session with the hand-off netlist, the corner's SPEF and the kit's
+Liberty, and fails if its worst setup or hold slack differs from the
+sign-off figure by more than 5 ps. On run R6, with the netlist that the
+sign-off writes from the layout, all 18 figures (three modes, three corners,
+setup and hold) agreed within 0.1 ps.
+
+The hand-off netlist must keep the 100 antenna diodes, because the SPEF
+names them. The flow's 6_final.v leaves them out, and with it the nets that
+carry a diode lose their parasitics in OpenSTA (warning 1650): the capture
+hold then read -1.034 ns at the slow corner against -0.651 ns at sign-off,
+and the check failed.
+
+The Liberty views are written by flow/views_liberty.tcl, one corner to a
+session. The func views (``dmap_slow.lib``, ``dmap_typ.lib``,
+``dmap_fast.lib``) come from the func SDC, which holds ``scan_en`` and
+``scan_mode``, so neither has an arc there. The test views
+(``dmap_test_slow.lib``, ``dmap_test_fast.lib``) come from the capture SDC
+with ``scan_mode`` set free as well, and give both ports setup and hold arcs
+against ``clk`` and ``ring_clk``.
 
 Stage report
 ------------

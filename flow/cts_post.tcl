@@ -26,6 +26,12 @@ utl::info FLW 993 "Removed $removed buffers in rebuffer chains."
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
+
+# CAPTURE
+# scan_en is held in func and timed only in capture, where it reaches the
+# registers of the long clk tree from the short ring_clk one. Its hold is
+# repaired at the root of its tree, with the capture SDC read for the time.
+source $flow_dir/capture_hold.tcl
 detailed_placement
 check_placement
 global_connect

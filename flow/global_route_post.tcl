@@ -35,6 +35,7 @@ route_changes
 
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
+source $flow_dir/capture_hold.tcl
 repair_design -slew_margin 20 -cap_margin 20
 source $flow_dir/sram_pin_limits.tcl
 route_changes

@@ -6,27 +6,41 @@ VIEWS := build/views
 VIEW_CORNERS := slow fast typ
 VIEWS_OPENROAD = openroad -no_init -exit -threads 1
 
-VIEWS_INPUTS = flow/views_liberty.tcl flow/views_lef.tcl constraints/dmap_shift.sdc scripts/stage_report.tcl \
-               $(addprefix flow/,views_pins.tcl views_scan_chains.tcl views_spares.tcl)
+VIEWS_INPUTS = flow/views_liberty.tcl flow/views_lef.tcl scripts/stage_report.tcl \
+               $(addprefix constraints/,dmap_func.sdc dmap_shift.sdc dmap_capture.sdc) \
+               $(addprefix flow/,views_pins.tcl views_scan_chains.tcl views_spares.tcl views_sdc.tcl views_netlist.tcl)
 VIEWS_KEY    = $(eval VIEWS_KEY := $(shell { echo $(FINAL_KEY); cat $(VIEWS_INPUTS); } | sha256sum | cut -c1-16))$(VIEWS_KEY)
 
-# Text views, committed. The hand-off SDCs join them once they are written.
-VIEW_TEXT = dmap.lef $(VIEW_CORNERS:%=dmap_%.lib) dmap_pins.tsv dmap_scan_chains.txt dmap_clones.tsv \
-            dmap_spares.tsv dmap_stages.rst
+# Text views, committed.
+VIEW_TEXT = dmap.lef $(VIEW_CORNERS:%=dmap_%.lib) dmap_test_slow.lib dmap_test_fast.lib \
+            $(foreach mode,func shift capture,$(VIEW_CORNERS:%=dmap_$(mode)_%.sdc)) \
+            dmap_pins.tsv dmap_scan_chains.txt dmap_clones.tsv dmap_spares.tsv dmap_stages.rst
 VIEW_BINARY = dmap.gds dmap.v $(VIEW_CORNERS:%=dmap_%.spef)
 VIEWS_BUILD ?= checkout $(shell git describe --always --dirty 2>/dev/null || echo unknown), flow key final.$(FINAL_KEY)
 
-.PHONY: views views-commit clone-check
+.PHONY: views views-commit clone-check handoff-sdc-check
 
 # TIMING VIEWS
-# Liberty of each corner and the constraints of each mode, written into $(VIEWS).
+# Liberty of each corner for func, and for the test modes with scan_en and scan_mode free, each corner in a
+# session of its own. A hand-off SDC for each mode and corner, which stands alone: clocks on the ports and the
+# budgets against them, with the block's insertion delay at that corner (flow/views_sdc.tcl).
 define views_timing
-	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
 	grep -v '^set_driving_cell' constraints/dmap_func.sdc > $(FLOW_RESULTS)/dmap_func_undriven.sdc
+	grep -v '^set_driving_cell' constraints/dmap_capture.sdc > $(FLOW_RESULTS)/dmap_capture_undriven.sdc
 	for corner in $(VIEW_CORNERS); do \
+	  for mode in func shift capture; do \
+	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/dmap_$$corner.spef VIEW_SDC=constraints/dmap_$$mode.sdc \
+	      VIEW_OUT=$(VIEWS)/dmap_$${mode}_$$corner.sdc \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner > /dev/null || exit 1; \
+	  done; \
 	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/dmap_$$corner.spef VIEW_SDC=$(FLOW_RESULTS)/dmap_func_undriven.sdc \
 	    VIEW_OUT=$(VIEWS)/dmap_$$corner.lib \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	done
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/dmap_$$corner.spef VIEW_SDC=$(FLOW_RESULTS)/dmap_capture_undriven.sdc \
+	    VIEW_FREE_PORTS="scan_en scan_mode" VIEW_LIBRARY=dmap_test_$$corner VIEW_OUT=$(VIEWS)/dmap_test_$$corner.lib \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_test_$$corner > /dev/null || exit 1; \
 	done
 endef
 
@@ -38,7 +52,7 @@ $(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # LAYOUT, NETLIST, PARASITICS
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dmap.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dmap.v
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_OUT=$(VIEWS)/dmap.v $(VIEWS_OPENROAD) flow/views_netlist.tcl
 	for corner in $(VIEW_CORNERS); do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS)/dmap_$$corner.spef || exit 1; done
 
 # LIBERTY AND CONSTRAINTS
@@ -89,3 +103,13 @@ clone-check:
 	@mkdir -p $(CHECKS_WORK)/clones
 	@$(call openroad_check,clone-check,scripts/clone_check.tcl,$(CHECKS_WORK)/clones/clone_check.log, \
 	    CLONE_DB="$(CLONE_DB)" CLONE_LIST="$(CLONE_LIST)")
+
+# HAND-OFF SDC
+# Each hand-off SDC in a bare OpenSTA session with the views alone gives the sign-off slack of its mode and
+# corner to within 5 ps.
+HANDOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+handoff-sdc-check:
+	@mkdir -p $(CHECKS_WORK)/handoff
+	HANDOFF_VIEWS=$(VIEWS) HANDOFF_REPORT=$(HANDOFF_REPORT) sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl \
+	  2>&1 | tee $(CHECKS_WORK)/handoff/handoff_sdc_check.log; exit $${PIPESTATUS[0]}
