@@ -98,8 +98,9 @@ run                 what it checks
                     table read. The beats go on unchanged, the registers read
                     their reset values with TABLE_DATA and the counters at 0,
                     the first ring access follows the release at once, and a
-                    later apply brings the reset values into use. Then test
-                    mode (below).
+                    later apply brings the reset values into use. Then a
+                    table read that a ring reset drops while it waits for a
+                    free write cycle (below), and test mode (below).
 ``both_resets``     Both resets for 160 ns from a random state, three times,
                     then ring resets during an apply handshake: eight
                     asserted between the ring edge that launches the apply
@@ -128,7 +129,31 @@ run                 what it checks
                     the done bit, packets cut short, requests written while
                     busy, a table read whose address changes while it waits,
                     beats one cycle apart, and the counters through SNAPSHOT.
+``beat_counter``    4,194,304 random symbols at full rate, then 128 more. The
+                    counters are read in the gap just below 2^22 LLR beats
+                    and again just above, and must equal the beats and
+                    symbols that the bench counted, with CNT_DROP at 0. The
+                    LLRs are only counted here. The run takes 62 ms of
+                    simulated time, so it is not one of the sign-off runs.
 ==================  ===========================================================
+
+Table read dropped by a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring holds a new table read back while the core still serves one that a
+ring reset dropped. The ``ring_reset`` run aims at that hold-back. After a
+fill, a burst of 150 symbols at full rate leaves the core no free write cycle.
+Within it the bench requests a read of one entry, resets the ring for four
+cycles, and requests a read of another entry. The burst then has a one-slot
+gap, whose free write cycle serves the dropped read, and goes on for 100 more
+symbols, which move the second entry four times. No symbol before the gap
+touches that entry.
+
+The second read runs after the dropped one, as two requests of the same kind
+do, so it is served only after the burst and must return the entry with all
+four moves. A read served in the gap returns the entry as it was before them.
+The gap comes more than 100 core cycles after the second request, so the
+outcome does not depend on the ring clock phase.
 
 Test mode
 ~~~~~~~~~
@@ -219,6 +244,8 @@ Decisions where the documents are silent
 - The re-apply after a core reset takes the ring registers as they stand when
   it starts. A register written while it waits for the core takes effect at
   the next apply.
+- A table read that a ring reset dropped is still served by the core, in its
+  free write cycle, and a read requested after the reset runs after it.
 - Whether STATUS bit 1 covers the fill that follows a core reset is not
   stated. The bench waits for the core to be configured and then for one fill.
 - In test mode the bench sends no symbol outside a reset or a fill and reads
@@ -232,28 +259,51 @@ Decisions where the documents are silent
 Results
 -------
 
-``make bench`` builds with Verilator and runs all twelve runs on four
+``make bench`` builds with Verilator and runs all thirteen runs on four
 threads. On the RTL of this revision every run passes. The workload gives
-``cycles_per_symbol`` 2.000 and ``latency_cycles`` 17, and all runs together
-take about 2.6 s of Verilator time, of which the table read-back of
-``reinit_table`` takes 1.9 s. Every run also passed with three other seeds.
+``cycles_per_symbol`` 2.000 and ``latency_cycles`` 17. The twelve sign-off
+runs take about 2.9 s of Verilator time together, of which the table
+read-back of ``reinit_table`` takes 2.1 s, and ``beat_counter`` takes 46 s
+(47 s of wall time for ``make bench`` on three threads). ``make bench-long``
+runs ``beat_counter`` alone.
 
-Coverage and mutants were run as CI runs them, with ``signoff run --only
-bench,coverage,mutants``, once for each draw:
+Sign-off takes at most twelve bench runs, and design.json lists twelve, so
+the dropped table read went into ``ring_reset``, and ``beat_counter`` runs
+only under make. Mutants were run as CI runs them, with ``signoff run --only
+bench,mutants``, once for each draw:
 
 =====================  =========  =========  =========  ===========
 figure                 default    seed 2     seed 3     bar
 =====================  =========  =========  =========  ===========
-lines                  100 %      100 %      100 %      90 %
-branches               100 %      100 %      100 %      90 %
 mutants, all           29 of 30   28 of 30   29 of 30   26 of 30
-mutants, control       19 of 20   19 of 20   19 of 20   14 of 20
+mutants, control       19 of 20   19 of 20   20 of 20   14 of 20
 =====================  =========  =========  =========  ===========
 
-Gate-level simulation has not been run in this revision. A fault in a vector
-file (one LLR bit), a wrong length of the release window (one and three
-edges), and hand-made faults in the holding registers, the table word, the
-init handshake and the reset synchronizer were each seen to fail a run.
+Seed 3 rose from 19 to 20 of 20 in control logic when ``ring_reset`` took the
+dropped table read: mutant 90 (the hold-back of the table read) now fails
+``test=ring_reset,seed=6``. A copy of the RTL with that mutant failed
+``ring_reset`` with each of seeds 1 to 40, and the RTL passed with each.
+
+Seed 2 stays at 28 of 30, because mutant 26 (bit 22 of the LLR beat counter
+stuck at 0) needs ``beat_counter``. That run fails on the sign-off's own build
+of mutant 26 (``+signoff_mutant=26``) with ``counters read 00400040 0000003f
+00000000, expected 00400040 0040003f 0``, and passes on the RTL.
+
+``signoff run --only coverage`` gives 100 % of lines and 100 % of branches
+(bar 90 %).
+
+The sign-off run of R6 ran gate-level simulation (check ``gatesim``): every
+one of the twelve sign-off runs on the synthesized netlist and on the final
+netlist of the layout, each from three random starts and from all ones, with
+zero delay and the cells taken from Liberty. All 24 items passed. After
+``ring_reset`` took the dropped table read, ``signoff run --only gatesim`` on
+the same two netlists (the synthesis of the frozen RTL and the final database
+of R6) passed all 24 items again, in 281 s on three threads.
+
+A fault in a vector file (one LLR bit), a wrong length of the release window
+(one and three edges), and hand-made faults in the holding registers, the
+table word, the init handshake and the reset synchronizer were each seen to
+fail a run.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -275,17 +325,90 @@ these at a port:
 - Seed 2, the core's copy of the table word taken in every cycle but the one
   that ends the read. It takes the same word one cycle later, long before the
   ring copies it through its synchronizer.
-- Seed 2, bit 22 of the LLR beat counter stuck at 0. It needs 2^22 beats, 62
-  ms at full rate, which no run reaches.
-- Seed 3, the ring's hold-back of a table read while the core still serves one
-  that a ring reset dropped. The core serves a read with the address copied
-  at the latest launch, so the new read still gets the right word unless the
-  dropped one reaches the table within about one core cycle before the new
-  launch. No run aims at that window.
+
+Two mutants that survived here before are now shown. Bit 22 of the LLR beat
+counter stuck at 0 (seed 2) needs 2^22 beats, 62 ms at full rate, which only
+``beat_counter`` reaches, outside the sign-off runs. The hold-back of the
+table read (seed 3) fails ``ring_reset``.
+
+The hold-back was listed here as showing only when the dropped read reaches
+the table within about one core cycle before the new launch. That was wrong.
+The new launch copies the address and raises the request on the same ring
+edge, and a read answers the new request only if its table access comes after
+the core's synchronizer has taken that request, so it has always taken the new
+address. What the mutant changes is when the new read is served. Without the
+hold-back it rides on the dropped read and is served in that read's free write
+cycle. With it, the new read waits for the dropped one to end and is served in
+a later free write cycle. The two differ only when the entry moves in between,
+which is what ``ring_reset`` now sets up. In the layout the hold-back also
+keeps the address stable while the dropped read takes it, which no zero-delay
+simulation can show.
+
+Faults
+~~~~~~
+
+The ``[[fault]]`` entries of ``signoff/dmap.toml`` plant a fault in a copy of
+the project and its build, and the check named must then fail. The patches
+and the scripts that damage a built file are in ``tests/faults``. Each own
+check runs through its make target, and the flow's targets run with ``-o``
+on the stage before them, so that make takes the databases as built. The
+copies hold no output of the sign-off run, so the checks that ``make signoff``
+points at ``build/signoff/dmap`` read the flow's final netlist, database and
+slow-corner SPEF here. The faults that need the layout (``scan_chain_cut`` to
+``parasitics_tripled``, and ``routed_rows_lost``) are planted only at a
+release. The last column names the make target that must fail.
+
+===============================  ===========================  =================
+fault                            damage                       must fail
+===============================  ===========================  =================
+``bypass_other_point``           RTL: update bypass taken     sign-off bench
+                                 for the other point of the
+                                 word
+``llr_ties_toward_zero``         RTL: ties rounded toward     sign-off bench
+                                 zero
+``flush_keeps_previous``         RTL: preceding decision      sign-off bench
+                                 kept through a flush
+``scan_chain_cut``               netlist: scan input of an    scan-shift
+                                 LLR register tied low
+``llr_register_without_reset``   netlist: reset of an LLR     reset-xcheck
+                                 register tied high
+``update_loop_multicycle``       SDC: two-cycle exception on  update-loop
+                                 the SRAM data inputs
+``parasitics_tripled``           slow-corner SPEF:            stages
+                                 capacitance unit 3.36 pF
+``sram_flipped``                 placed database: an upper    floorplan-check
+                                 SRAM mirrored
+``cells_lost_before_floorplan``  floorplan database: every    utilization
+                                 tenth cell removed
+``routed_rows_lost``             final database: every row    utilization-final
+                                 removed
+===============================  ===========================  =================
+
+The electromigration check has no entry, because its currents exist only in
+the sign-off run's own output. Run by hand on a copy of the supply currents
+of R6, which ``tests/faults/scale_currents.py`` multiplied by 3, it failed
+with ``em-check Metal1: FAIL, worst 125.1 % of 1 mA a um of width``, and
+passed on the currents as they are.
+
+``signoff run signoff/dmap.toml --only faults`` passed with the five faults
+that need no layout, in 94 s on three threads. A release runs every check, so
+the five release faults were run through the same command on a copy of the
+configuration without their release flag: all ten passed, in 146 s. The
+bench caught each RTL patch in its first failing run:
+
+==========================  ==============================  ===================
+fault                       run                             first miss
+==========================  ==============================  ===================
+``bypass_other_point``      ``workload``                    LLR beat 624
+``llr_ties_toward_zero``    ``workload``                    LLR beat 2860
+``flush_keeps_previous``    ``core_reset``                  LLR beat 99, after
+                                                            an init request
+==========================  ==============================  ===================
 
 Running
 -------
 
 ``make cases`` regenerates the vectors from the model, and ``make bench``
 builds the bench under ``build/bench`` and runs every run, keeping one log per
-run. A run passes when its last line is ``BENCH PASS``.
+run. ``make bench-long`` runs only ``beat_counter``. A run passes when its last
+line is ``BENCH PASS``.

@@ -509,6 +509,8 @@ def ring_reset():
     script.apply()
     script.symbols(channel_stream(rng, 100))
     script.counters()
+    # A generator of its own, so that the test-mode vectors below stay as they were.
+    table_read_after_dropped(script, random.Random(16))
     files.update(script.files())
 
     # Test mode: the table keeps what functional traffic wrote, through a fill, a ring reset and a core reset.
@@ -531,6 +533,48 @@ def ring_reset():
     after.counters()
     files.update(after.files())
     return files
+
+
+def table_read_after_dropped(script, rng, lead=150, follow=100):
+    """A table read dropped by a ring reset while the core waits for a free write cycle, and a second read
+    requested before that cycle comes.
+
+    The core still serves the dropped read in the one-slot gap after the lead burst, and the second read runs
+    after it, so it is served only when the follow burst has ended. The entry that it reads moves only in the
+    follow burst, so a read served in the gap returns another word.
+    """
+    script.init()
+    lead_symbols = channel_stream(rng, lead)
+    dry = copy.deepcopy(script.model)
+    dry.run(lead_symbols)
+    touched = set(dry.lookups)
+    while True:
+        before, point, after = (rng.randrange(16) for _ in range(3))
+        target = (before << 4 | after, point)
+        if target not in touched:
+            break
+    dropped = ((target[0] + 0x5B) & 0xFF, (point + 7) & 0xF)
+
+    script.symbols(lead_symbols)
+    script.write(ring.TABLE_CONTEXT, dropped[0])
+    script.write(ring.TABLE_POINT, dropped[1])
+    script.write(ring.CONTROL, ring.TABLE_READ)
+    script.ring_reset(4)
+    script.write(ring.TABLE_CONTEXT, target[0])
+    script.write(ring.TABLE_POINT, target[1])
+    script.write(ring.CONTROL, ring.TABLE_READ)
+
+    follow_symbols = channel_stream(rng, follow)
+    for position in range(10, follow - 10, 20):
+        follow_symbols[position:position + 3] = [symbol_for(label, rng, noise=5.0) for label in (before, point, after)]
+    script.symbol(*follow_symbols[0], gap=2 * FULL_RATE)
+    script.symbols(follow_symbols[1:])
+    if script.model.table[target[0]][target[1]] == dry.table[target[0]][target[1]]:
+        raise RuntimeError(f"entry {target[0]:02X} point {target[1]} does not move in the follow burst")
+    script.drain()
+    script.wait(ring.TABLE_READ)
+    script.table_word(*target)
+    script.counters()
 
 
 def both_resets():

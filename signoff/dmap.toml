@@ -19,6 +19,10 @@ sdc = ["constraints/dmap_func.sdc"]
 name = "shift"
 sdc = ["constraints/dmap_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dmap_capture.sdc"]
+
 [timing]
 max_delay_ns = 40.0
 
@@ -66,3 +70,96 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches eight chains by placement; scan_out, tied low in the RTL, is driven by the last flop of its chain"
+
+# HAND-OFF VIEWS
+# Text views committed in views/ by make views-commit, equal to those that make views builds.
+[[rebuilt]]
+committed = "views/dmap.lef"
+built = "build/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views/dmap_*.lib"
+built = "build/views/dmap_*.lib"
+
+[[rebuilt]]
+committed = "views/dmap_*.tsv"
+built = "build/views/dmap_*.tsv"
+
+[[rebuilt]]
+committed = "views/dmap_scan_chains.txt"
+built = "build/views/dmap_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/dmap_stages.rst"
+built = "build/views/dmap_stages.rst"
+
+# FAULTS
+# Each RTL patch breaks one rule of the specification, and a run of the bench must fail.
+[[fault]]
+patch = "tests/faults/bypass_other_point.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/llr_ties_toward_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_keeps_previous.patch"
+fails = "bench"
+
+# Each own check runs on an input damaged in the copy. The copies hold no sign-off output, so the checks read
+# the flow's final netlist, database and SPEF instead. The flow's targets run with -o on the stage before them,
+# so that make judges the databases as built and remakes none.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/tie_pin.py build/flow/results/ihp-sg13g2/dmap/base/6_final.v 'u_llr[.]s16_llr[[]3[]]' SCD 0"
+command = "make scan-shift CHECKS_NETLIST=build/flow/results/ihp-sg13g2/dmap/base/6_final.v"
+says = "scan-shift structure: FAIL, chain"
+release = true
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.v"]
+
+[[fault]]
+name = "llr_register_without_reset"
+build = "python3 tests/faults/tie_pin.py build/flow/results/ihp-sg13g2/dmap/base/6_final.v 'u_llr[.]s16_llr[[]3[]]' RESET_B 1"
+command = "make reset-xcheck CHECKS_NETLIST=build/flow/results/ihp-sg13g2/dmap/base/6_final.v"
+says = "reset-xcheck netlist: FAIL, llr_tdata unknown"
+release = true
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.v"]
+
+[[fault]]
+name = "update_loop_multicycle"
+patch = "tests/faults/update_loop_multicycle.patch"
+command = "make update-loop"
+says = "update-loop SRAM A_DIN: FAIL"
+release = true
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"]
+
+[[fault]]
+name = "parasitics_tripled"
+build = "sed -i -E 's/^[*]C_UNIT [0-9.]+ PF/*C_UNIT 3.36 PF/' build/flow/results/ihp-sg13g2/dmap/base/6_final_slow.spef"
+command = "make stages STAGE_DB=build/flow/results/ihp-sg13g2/dmap/base/6_final.odb STAGE_SPEF=build/flow/results/ihp-sg13g2/dmap/base/6_final_slow.spef STAGE_TREE=1"
+says = "stages outside the window"
+release = true
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.odb", "build/flow/results/ihp-sg13g2/dmap/base/6_final_slow.spef"]
+
+[[fault]]
+name = "sram_flipped"
+build = "FAULT_DB=build/flow/results/ihp-sg13g2/dmap/base/3_place.odb openroad -no_init -exit -threads 1 tests/faults/flip_sram.tcl"
+command = "make -o place floorplan-check"
+says = "FAIL sram_orientation"
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/3_place.odb", "build/flow/results/ihp-sg13g2/dmap/base/2_1_floorplan.odb"]
+
+[[fault]]
+name = "cells_lost_before_floorplan"
+build = "FAULT_DB=build/flow/results/ihp-sg13g2/dmap/base/2_1_floorplan.odb openroad -no_init -exit -threads 1 tests/faults/drop_cells.tcl"
+command = "make -o floorplan utilization"
+says = "utilization: FAIL utilization"
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/2_1_floorplan.odb"]
+
+[[fault]]
+name = "routed_rows_lost"
+build = "FAULT_DB=build/flow/results/ihp-sg13g2/dmap/base/6_final.odb openroad -no_init -exit -threads 1 tests/faults/drop_rows.tcl"
+command = "make -o final utilization-final"
+says = "utilization: FAIL the database has no floorplan"
+release = true
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"]

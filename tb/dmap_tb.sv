@@ -153,7 +153,7 @@ module dmap_tb;
   initial begin
     real limit_us;
     #2;
-    limit_us = (test_name == "reinit_table") ? 9000.0 : 3000.0;
+    limit_us = (test_name == "reinit_table") ? 9000.0 : (test_name == "beat_counter") ? 70000.0 : 3000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: no verdict after %0.0f us", limit_us));
   end
@@ -1148,6 +1148,53 @@ module dmap_tb;
       fail($sformatf("%0d symbols flushed by the init request", flushed));
   endtask
 
+  // LONG RUN
+  // Random symbols at full rate past bit 22 of the counters, 62 ms at 136 MHz. The LLRs are only counted here,
+  // and the counters are read in a gap just below 2^22 beats and again just above.
+  localparam int LONG_FIRST_BURST = (1 << 22) - 64;
+  localparam int LONG_SECOND_BURST = 128;
+
+  task automatic long_burst(input int count);
+    int queued;
+    queued = 0;
+    while (queued < count) begin
+      if (symbol_queue.size() < 64) begin
+        symbol_queue.push_back({4'h1, 1'b0, 11'd2, 16'(next_random())});
+        queued++;
+      end else begin
+        // Nothing reads the capture and beat logs in this run, so they are cleared rather than grown to 2^22 entries.
+        @(negedge clk);
+        accepted_capture.delete();
+        capture_log.delete();
+        beat_value.delete();
+        beat_cycle.delete();
+      end
+    end
+    wait_stream_sent();
+    idle_cycles(80);
+  endtask
+
+  task automatic expect_counters(input int accepted, input int beats);
+    logic [31:0] count [3];
+    read_counters(count[0], count[1], count[2]);
+    if (count[0] !== 32'(accepted) || count[1] !== 32'(beats) || count[2] !== 32'd0)
+      fail($sformatf("counters read %h %h %h, expected %h %h 0", count[0], count[1], count[2], accepted, beats));
+    $display("counters after %0d symbols: CNT_IN %h, CNT_OUT %h, CNT_DROP %h", accepted, count[0], count[1], count[2]);
+  endtask
+
+  task automatic run_beat_counter();
+    power_on(200.0, 200.0);
+    settle();
+    long_burst(LONG_FIRST_BURST);
+    if (beat_total != LONG_FIRST_BURST - 1)
+      fail($sformatf("%0d LLR beats for %0d symbols", beat_total, LONG_FIRST_BURST));
+    expect_counters(LONG_FIRST_BURST, beat_total);
+    long_burst(LONG_SECOND_BURST);
+    if (beat_total != LONG_FIRST_BURST + LONG_SECOND_BURST - 1)
+      fail($sformatf("%0d LLR beats for %0d symbols", beat_total, LONG_FIRST_BURST + LONG_SECOND_BURST));
+    expect_counters(LONG_FIRST_BURST + LONG_SECOND_BURST, beat_total);
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -1165,6 +1212,7 @@ module dmap_tb;
       "extremes":       begin power_on(200.0, 200.0); run_script("extremes"); end
       "fill":           run_fill();
       "ring":           begin power_on(200.0, 200.0); run_script("ring"); end
+      "beat_counter":   run_beat_counter();
       default:          fail({"unknown test ", test_name});
     endcase
     $display("BENCH PASS");
