@@ -45,9 +45,15 @@ SIGNOFF_OUT   := build/signoff/dmap
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
+# The supply currents of the last sign-off run are kept outside its folder,
+# which every run empties, so that the electromigration fault of a later run
+# has them to damage.
+EM_KEPT := build/checks/em/currents
+
 signoff: views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
+	mkdir -p $(EM_KEPT) && cp $(SIGNOFF_OUT)/ir/*.current.csv $(EM_KEPT)/ || failed=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_SIGNOFF=$(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory stages STAGE_DB=$(SIGNOFF_OUT)/layout/final.odb \
 	  STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef STAGE_TREE=1 || failed=1; \

@@ -143,6 +143,14 @@ release = true
 needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.odb", "build/flow/results/ihp-sg13g2/dmap/base/6_final_slow.spef"]
 
 [[fault]]
+name = "em_currents_tripled"
+build = "python3 tests/faults/scale_currents.py build/checks/em/currents 3"
+command = "make em-check EM_CURRENTS=build/checks/em/currents EM_DB=build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"
+says = "em-check Metal1: FAIL"
+release = true
+needs = ["build/checks/em/currents/VDD.current.csv", "build/checks/em/currents/VSS.current.csv", "build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"]
+
+[[fault]]
 name = "sram_flipped"
 build = "FAULT_DB=build/flow/results/ihp-sg13g2/dmap/base/3_place.odb openroad -no_init -exit -threads 1 tests/faults/flip_sram.tcl"
 command = "make -o place floorplan-check"
