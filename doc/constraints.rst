@@ -343,14 +343,22 @@ it when one exists, and otherwise with parasitics estimated from placement.
 - A register belongs to stage NN when its own name starts with ``sNN_``. The
   stages expected are those that the RTL assigns such registers to, so a
   stage that synthesis removed is reported as missing.
-- The SRAM inputs end a stage of their own (row SRAM), because the macro's
-  address latch is the stage register that the context address is issued
-  to.
+- The SRAM inputs end a stage of their own (row SRAM write), because the
+  macro latches the context address and the write of the update. The write
+  data into A_DIN is its longest input, and the row is named after another
+  pin only if that pin's path is longer.
 - Each stage reports the path with the largest data delay into its
   registers' functional data pins, from the launching clock pin to the data
   pin. Clock latency is excluded, so the clocks are timed ideal. Once the tree
   exists each clock is given the mean slew that the tree delivers to the
   register clock pins, so that clock-to-output delays stay true.
+- Once the tree exists, each worst path is timed again on the propagated
+  tree for two more columns: the library setup time at the capture pin, and
+  the skew, which is the capture minus the launch clock-pin arrival as the
+  setup check takes them, with the common path pessimism removed. These
+  columns are not judged. The SRAM's A_DIN has a negative setup time
+  (-0.813 ns at the slow corner), which is why its row may exceed the other
+  stages.
 - Only paths launched by ``clk`` registers and SRAMs count. Scan inputs,
   resets and crossings are left out.
 - The input register has no register behind it. Its row shows the path from
@@ -358,6 +366,7 @@ it when one exists, and otherwise with parasitics estimated from placement.
   budget rather than to the window.
 
 The report fails when a stage lies outside the window, when an expected stage
-has no register in the database, and when a stage has no path. It writes the
+has no register in the database, when a stage has no path, and when a
+setup time or skew is missing. It writes the
 table to build/stages/stages.rst for the run records. The slack column is
 with ideal clocks and is not the sign-off slack.

@@ -72,15 +72,30 @@ proc capture_parasitics {} {
 # rst_n and scan_in of chains 0 to 6, which func times against ring_clk,
 # therefore keep their func delays while capture is read. Only the scan_en
 # paths are repaired here, so those two do not matter.
+# The helper is loaded only once an SDC that sources it has been read. A stage
+# after the tree starts from the SDC that the flow wrote, so the func SDC is
+# read first, and both reads below keep what func set.
+proc source_sdc {file} {
+  set loaded [expr {[info commands ::clock_arrival::refuse] ne ""}]
+  if {$loaded} {
+    rename ::clock_arrival::refuse ::clock_arrival::refuse_always
+    proc ::clock_arrival::refuse {pin} {
+      return -level 2
+    }
+  }
+  uplevel #0 [list source $file]
+  if {$loaded} {
+    rename ::clock_arrival::refuse {}
+    rename ::clock_arrival::refuse_always ::clock_arrival::refuse
+  }
+}
+
+if {[info commands ::clock_arrival::refuse] eq ""} {
+  source_sdc $::env(FUNC_SDC_FILE)
+}
 utl::info FLW 945 "Capture: [remove_path_exceptions] path exceptions of func removed."
 unset_case_analysis [get_ports scan_en]
-rename ::clock_arrival::refuse ::clock_arrival::refuse_always
-proc ::clock_arrival::refuse {pin} {
-  return -level 2
-}
-source $capture_sdc
-rename ::clock_arrival::refuse {}
-rename ::clock_arrival::refuse_always ::clock_arrival::refuse
+source_sdc $capture_sdc
 capture_parasitics
 set before [scan_enable_hold]
 utl::info FLW 946 [format "Capture: scan_en hold slack %.3f ns before repair." $before]
@@ -137,5 +152,5 @@ if {$after < 0} {
 
 # FUNC CONSTRAINTS BACK
 utl::info FLW 948 "Capture: [remove_path_exceptions] path exceptions of capture removed."
-source $::env(FUNC_SDC_FILE)
+source_sdc $::env(FUNC_SDC_FILE)
 capture_parasitics

@@ -1,8 +1,9 @@
 # STAGE REPORT
-# The newest database of the flow, unless STAGE_DB names one. A tree exists from clock tree synthesis on.
+# The newest database of the flow, unless STAGE_DB names one, with its slow-corner SPEF where the flow wrote one.
+# A tree exists from clock tree synthesis on.
 STAGE_RESULTS ?= build/flow/results/ihp-sg13g2/dmap/base
 STAGE_DB ?= $(firstword $(wildcard $(addprefix $(STAGE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
-STAGE_SPEF ?= $(wildcard $(basename $(STAGE_DB)).spef)
+STAGE_SPEF ?= $(firstword $(wildcard $(basename $(STAGE_DB))_slow.spef $(basename $(STAGE_DB)).spef))
 STAGE_TREE ?= $(if $(filter 4_% 5_% 6_%,$(notdir $(STAGE_DB))),1,0)
 STAGE_OUT ?= build/stages/stages.rst
 

@@ -15,8 +15,8 @@ proc worst_path {starts ends} {
         if {[$path check_role] ne "setup"} continue
         set delay [nanoseconds [$path data_arrival_time]]
         if {$worst eq "" || $delay > [lindex $worst 0]} {
-            set start [get_full_name [[[$path path] start_path] pin]]
-            set worst [list $delay [nanoseconds [$path slack]] $start [get_full_name [$path pin]]]
+            set start [[[$path path] start_path] pin]
+            set worst [list $delay [nanoseconds [$path slack]] $start [$path pin] [nanoseconds [$path margin]]]
         }
     }
     return $worst
@@ -104,7 +104,7 @@ set lowest [expr {$period / 2.0}]
 set highest $period
 
 # REGISTERS BY STAGE
-# The SRAMs latch the context address, so their inputs end a stage of their own.
+# The SRAMs latch the context address and the write of the update, so their inputs end a stage of their own.
 set stages {}
 foreach inst [all_registers -clock clk -cells] {
     set name [get_full_name $inst]
@@ -121,11 +121,12 @@ foreach inst [all_registers -clock clk -cells] {
 # to the port budget rather than to the window.
 set starts [all_registers -clock clk -clock_pins]
 set rows {}
+set measured {}
 set failures 0
 foreach stage [lsort [dict keys [dict merge $expected $stages]]] {
-    set label [expr {$stage eq "SRAM" ? $stage : "s$stage"}]
+    set label [expr {$stage eq "SRAM" ? "SRAM write" : "s$stage"}]
     if {![dict exists $stages $stage]} {
-        lappend rows [list $label - - - - "no register in the database"]
+        lappend rows [list $label - - - - - - "no register in the database"]
         incr failures
         continue
     }
@@ -150,11 +151,17 @@ foreach stage [lsort [dict keys [dict merge $expected $stages]]] {
         set verdict "from a port, not judged"
     }
     if {$worst eq ""} {
-        lappend rows [list $label - - - - "no register-to-register path"]
+        lappend rows [list $label - - - - - - "no register-to-register path"]
         incr failures
         continue
     }
-    lassign $worst delay slack start end
+    lassign $worst delay slack start_pin end_pin margin
+
+    # The write data into A_DIN is the longest SRAM input. Should another input ever be longer, the row is
+    # named after that pin instead.
+    if {$stage eq "SRAM" && ![string match A_DIN* [get_property $end_pin lib_pin_name]]} {
+        set label "SRAM [get_property $end_pin lib_pin_name]"
+    }
     if {$verdict eq "" && $delay < $lowest} {
         set verdict "under half the period"
         incr failures
@@ -164,13 +171,53 @@ foreach stage [lsort [dict keys [dict merge $expected $stages]]] {
     } elseif {$verdict eq ""} {
         set verdict "within"
     }
-    lappend rows [list $label [format %.3f $delay] [format %.3f $slack] $start $end $verdict]
+    lappend rows [list $label [format %.3f $delay] [format %.3f $slack] setup skew \
+                      [get_full_name $start_pin] [get_full_name $end_pin] $verdict]
+    dict set measured [expr {[llength $rows] - 1}] [list $start_pin $end_pin $margin]
+}
+
+# SETUP TIME AND SKEW
+# Each worst path is timed again on the propagated tree, so that its setup time sees the true clock slew at the
+# capture pin. OpenSTA's skew of a check counts the setup uncertainty in. The uncertainty is cleared for this pass,
+# which leaves capture minus launch clock-pin arrival with the common path pessimism removed.
+if {$tree_built} {
+    foreach clock [all_clocks] { unset_clock_transition $clock }
+    set_clock_uncertainty -setup 0.0 [all_clocks]
+    set_propagated_clock [all_clocks]
+}
+set gaps 0
+dict for {index measure} $measured {
+    lassign $measure start_pin end_pin setup
+    set skew ideal
+    if {$tree_built} {
+        set setup missing
+        set skew missing
+        set paths {}
+        catch { set paths [find_timing_paths -through $start_pin -to $end_pin -path_delay max] }
+        set path [lindex $paths 0]
+        if {$path ne "" && [$path is_check] && [$path check_role] eq "setup"} {
+            set margin [$path margin]
+            set offset [expr {-[$path clk_skew]}]
+            if {[string is double -strict $margin] && abs($margin) < 1e-6} { set setup [nanoseconds $margin] }
+            if {[string is double -strict $offset] && abs($offset) < 1e-6} { set skew [nanoseconds $offset] }
+        }
+    }
+    set row [lindex $rows $index]
+    foreach column {3 4} value [list $setup $skew] {
+        if {$value eq "missing"} {
+            incr gaps
+        } elseif {$value ne "ideal"} {
+            set value [format %.3f $value]
+        }
+        lset row $column $value
+    }
+    lset rows $index $row
 }
 
 # TABLE
-set heading [list stage "delay (ns)" "slack (ns)" start end result]
+set heading [list stage "delay (ns)" "slack (ns)" "setup (ns)" "skew (ns)" start end result]
 set widths {}
-foreach column {0 1 2 3 4 5} {
+foreach column {0 1 2 3 4 5 6 7} {
     set width [string length [lindex $heading $column]]
     foreach row $rows { set width [expr {max($width, [string length [lindex $row $column]])}] }
     lappend widths $width
@@ -180,6 +227,12 @@ set rule [join [lmap width $widths { string repeat = $width }] "  "]
 set table {}
 lappend table "Database [file tail $::env(STAGE_DB)], parasitics $parasitics, slow corner, $edges."
 lappend table "Window [format %.3f $lowest] to [format %.3f $highest] ns of data delay from the launching clock pin."
+if {$tree_built} {
+    lappend table "Setup time and skew of the same paths on the propagated tree. The skew is the capture minus the launch clock-pin arrival"
+    lappend table "as the setup check takes them, with the common path pessimism removed. A path from a port is launched by the clock edge at the port."
+} else {
+    lappend table "Setup time of the same paths. The database has no clock tree, so the skew is not measured."
+}
 lappend table ""
 lappend table $rule
 lappend table [line $heading $widths]
@@ -194,5 +247,8 @@ puts $handle $table
 close $handle
 puts $table
 
-if {$failures} { fail "$failures of [llength $rows] stages outside the window or without a path" }
+set verdicts {}
+if {$failures} { lappend verdicts "$failures of [llength $rows] stages outside the window or without a path" }
+if {$gaps} { lappend verdicts "$gaps setup or skew values missing" }
+if {[llength $verdicts]} { fail [join $verdicts ", "] }
 puts "stage_report: every judged stage lies within the window"
