@@ -22,6 +22,8 @@ help:
 	@echo "make flow-ci       flow through global placement with its own checks"
 	@echo "make floorplan-check  floorplan and scan rules on the placed design"
 	@echo "make own-checks    scan shift, four-state reset, electromigration and update loop"
+	@echo "make metal-eco-check  a spare buffer wired into one net of the final layout, routed incrementally"
+	@echo "make clone-check   every clk register over 16 loads on the final layout is cloned and listed"
 	@echo "make views         hand-off views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, stage report, lists"
 	@echo "make views-commit  copy the text views into views/ with the MD5 manifest of the others"
 	@echo "make signoff       every result from the RTL: flow to GDS, views, signoff run, own checks, stage report"

@@ -463,7 +463,10 @@ well. The tracks follow the cell grid, 0.48 by 0.42 um on Metal1 to Metal5.
 Antennas are repaired once, after detailed routing, with diodes and a
 second detailed route. Repair on the global routes took 20 minutes of the
 first run and still left the detailed router's round to do. The detailed
-router runs to no violation. Fill cells (sg13g2_fill_1 to _8) fill the rows,
+router runs to no violation. Its routes can be changed in place. An
+incremental route on the routed database reads every other wire back as
+the router wrote it, as long as extract_parasitics has not run on that
+database in the same session. Fill cells (sg13g2_fill_1 to _8) fill the rows,
 and no decap cells are placed, since the kit's decap cells can break M1.b.
 
 The flow's final step deletes every routing obstruction before it writes the
@@ -482,15 +485,20 @@ change there repeats only the ECO and what follows. The round runs on every
 build. Its history is in runs/r4_eco_on_the_routed_design.rst and
 runs/r6_eco_slow_drivers.rst.
 
-1. The routed database is extracted with the kit's rules, and the slow and
-   fast SPEF carry the 12 % spread, as in the finishing step. The func SDC is
-   read after the parasitics, since it picks the register for the port
+1. The routed database is extracted with the kit's rules in an OpenROAD
+   session of its own, and the slow and fast SPEF carry the 12 % spread,
+   as in the finishing step. extract_parasitics drops the patches of the
+   database that it runs on and chains each net's segments into long
+   paths, which the detailed router of this OpenROAD misreads, so the
+   round never extracts its own database before it routes. The func SDC
+   is read after the parasitics, since it picks the register for the port
    delays from the propagated arrivals. Read before them, it gave a hold
    figure 64 ps away from the finishing step's.
 2. Every port whose net meets logic gets a buffer next to its pin. The flow
    buffers its ports before the scan chains are stitched, so scan inputs
    went straight to a flop's SCD and scan outputs came from a flop's Q that
-   also feeds logic (13 ports on run R3).
+   also feeds logic (13 ports on run R3). The flow does this itself now,
+   so the step normally finds nothing.
 3. Register and clock-gate clock pins whose slew at the slow corner is above
    0.15 ns get a clock buffer of their own at the centre of the pins of one
    leaf that are over. On run R3 these pins sat 320 um from a buf_16 that
@@ -501,7 +509,9 @@ runs/r6_eco_slow_drivers.rst.
    than 0.2 ns of slack, or with more than 1.5 ns on any path, gets a buf_4
    next to it that takes the whole wire. On run R3 an xor2_1 (the kit has no
    stronger XOR) drove a lane's squarer over a long wire at 1.18 ns of slew,
-   and a read-back register drove 0.296 pF against its 0.300 limit.
+   and a read-back register drove 0.296 pF against its 0.300 limit. The
+   flow does this itself now on the global routes, so the step normally
+   finds little.
 5. Slew and load are repaired to 20 % margins, setup by sizing alone to
    0.05 ns at the slow corner, and hold to 0.04 ns at both corners. The
    resizer times the nets that it changes on estimates, and on the routed
@@ -510,23 +520,27 @@ runs/r6_eco_slow_drivers.rst.
    -0.058 ns.
 6. New and resized cells are legalized while all others are locked; a
    locked cell that moves stops the round.
-7. All signal wires are removed and the design is routed again on its
-   guides, with the flow's arguments and antenna repair, and filled. The
-   detailed router of this OpenROAD misreads some of its own routes when it
-   reads them back: with only the changed nets unrouted it stopped with
-   DRT-1010 (non-orthogonal wire) on SRAM nets that the round had not
-   touched, and with those unrouted as well it saw 334,000 shorts and
-   spacing violations between wires that sign-off had passed on the same
-   layout. The round fails if the route leaves a violation.
+7. Only the nets whose pins changed lose their wires. They are routed on
+   the guides of the incremental global route, with the flow's arguments
+   and antenna repair, and the rows are filled again. Every other net
+   keeps its wire. For the route it gives up its non-default rule,
+   because the router holds the Via1 pads of a clock net, read back from
+   the database, to the rule's Metal1 spacing against the rails (258
+   false violations on run R6). The round fails if the route leaves a
+   violation.
 8. The database is written, and only then extracted for the report: the
    extraction drops the routes' patches, which cost 7,926 Metal2
    minimum-area violations when the order was the other way round.
 
-The round writes 5_4_eco.txt (timing, slew and clock pins before and after,
-and each buffered driver), 5_4_eco_changes.txt (the instances and nets) and
-5_4_eco.rpt (paths) to the flow's reports. On run R6 it took setup from
--0.093 to +0.235 ns with hold at +0.022 ns, in 28 minutes, most of them the
-new route.
+The round writes 5_4_eco.txt (timing, slew and clock pins before and
+after, each buffered driver, and how many nets were routed again),
+5_4_eco_changes.txt (the instances, the changed nets and every net routed
+again) and 5_4_eco.rpt (paths) to the flow's reports. On the routed
+database of run R6 it changed 97 instances and 188 nets, routed 269 nets
+again, 81 of them neighbours that the router moved to make room, and took
+setup from -0.093 to +0.228 ns with hold at +0.037 ns, in 12 minutes on
+4 threads (runs/lr4_router_readback.rst). Until then the round removed
+every signal wire and routed the whole design again.
 
 Hand-off views
 --------------
@@ -587,3 +601,10 @@ Checks
 the rules above. ``make flow-ci`` runs the flow through global placement and
 stops on a constraint that matches nothing, an unconstrained endpoint, an
 illegal or overlapping macro, or an unconnected supply pin.
+
+``make metal-eco-check`` connects a spare buffer (an instance ``spare_*`` of
+a sg13g2_buf_* cell) into one signal net of the final database, in memory,
+and routes only the changed nets. It fails on a routing violation and on any
+other net whose wire changed, and writes to build/checks/metal_eco. A
+database without spares gets a sg13g2_buf_1 on the nearest fill site whose
+pins no wire crosses.

@@ -10,26 +10,13 @@ namespace eval eco {
 # reads each copy for its corner.
 proc eco::extract {stem} {
   variable corner_defined
-  variable scale
   if {!$corner_defined} {
     define_process_corner -ext_model_index 0 X
     set corner_defined 1
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stem.spef
-  set channel [open $stem.spef r]
-  set nominal [read $channel]
-  close $channel
-  foreach corner $::env(CORNERS) {
-    set text $nominal
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $scale $corner] PF" text]} {
-      utl::error FLW 997 "No capacitance unit line in $stem.spef."
-    }
-    set channel [open ${stem}_$corner.spef w]
-    puts -nonewline $channel $text
-    close $channel
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
+  eco::read_corner_spefs $stem
 }
 
 # Setup at the slow corner and hold at both corners are met, and no slew or
@@ -187,6 +174,144 @@ proc eco::destroy_wires {block nets} {
   }
 }
 
+# Extracts DB in an OpenROAD session of its own and reads the SPEF as
+# eco::extract does, so that the wires in the caller's session stay as the
+# router wrote them. extract_parasitics drops the patches of the database it
+# runs on and chains the segments of each net into long paths through its
+# vias. The detailed router of this OpenROAD misreads such paths: a turn into
+# an extended point (the stubs into the off-grid SRAM pins) becomes a
+# diagonal (DRT-1010), and a segment after a via stays on the layer before it.
+proc eco::extract_apart {db stem} {
+  variable corner_defined
+  set script $stem.extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $db"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $stem.spef"
+  close $channel
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_init -exit -threads $::env(NUM_CORES) $script >& $stem.extract.log
+  if {!$corner_defined} {
+    define_process_corner -ext_model_index 0 X
+    set corner_defined 1
+  }
+  eco::read_corner_spefs $stem
+}
+
+proc eco::read_corner_spefs {stem} {
+  variable scale
+  set channel [open $stem.spef r]
+  set nominal [read $channel]
+  close $channel
+  foreach corner $::env(CORNERS) {
+    set text $nominal
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $scale $corner] PF" text]} {
+      utl::error FLW 997 "No capacitance unit line in $stem.spef."
+    }
+    set channel [open ${stem}_$corner.spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# The wire of NET as a sorted list of its segments, vias and patches, which
+# does not depend on the order in which the router wrote them.
+proc eco::wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set last {}
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 - 1 - 2 - 3 {
+        set last {}
+      }
+      4 - 5 {
+        set point [expr {$opcode == 5 ? [$decoder getPoint_ext] : [$decoder getPoint]}]
+        if {$last ne {}} {
+          lappend shapes [list [[$decoder getLayer] getName] {*}[lsort [list $last $point]]]
+        }
+        set last $point
+      }
+      6 {
+        lappend shapes [list via [[$decoder getVia] getName] {*}[lrange $last 0 1]]
+      }
+      7 {
+        lappend shapes [list via [[$decoder getTechVia] getName] {*}[lrange $last 0 1]]
+      }
+      8 {
+        lappend shapes [list patch [[$decoder getLayer] getName] {*}[lrange $last 0 1]]
+      }
+      12 {
+        break
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc eco::wires {block} {
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set wires [$net getName] [eco::wire_shapes $net]
+    }
+  }
+  return $wires
+}
+
+# Names of the signal nets whose wire differs from the one in WIRES.
+proc eco::rewired_nets {block wires} {
+  set rewired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $wires $name] || [dict get $wires $name] ne [eco::wire_shapes $net]} {
+      lappend rewired $name
+    }
+  }
+  return $rewired
+}
+
+# Takes the non-default rule off every net that keeps its wire, and returns
+# the nets and rules to put back after the route. Read back from the
+# database, the Via1 pads of the clock nets at their cell pins are held to
+# the rule's spacing (0.36 um on Metal1, against the rails), which the router
+# does not apply when it lays them: 258 violations on the routed design of
+# run R6 that the router then clears by routing the clock nets again. A kept
+# net that the router still rips up is routed without its rule.
+proc eco::release_rules {block rerouted} {
+  set skip [dict create]
+  foreach net $rerouted {
+    dict set skip [$net getName] 1
+  }
+  set released {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $skip [$net getName]]} {
+      lappend released [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $released
+}
+
+proc eco::restore_rules {released} {
+  foreach entry $released {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+}
+
 # Clock pins of registers, clock gates and macros whose slew is above LIMIT
 # (ns) sit at the far end of a long leaf wire; a stronger driver
 # at the near end does not help them. The pins of one net that are over get
@@ -214,90 +339,4 @@ proc eco::repair_clock_pin_slew {channel limit cell} {
   }
   set left [llength [eco::clock_pin_slews $limit]]
   puts $channel "clock pins over $limit ns: $index buffers for [dict size $groups] nets, $left pins left over"
-}
-
-# Every port whose net meets logic gets a buffer of its own next to its pin,
-# so that only buffers face the block's edge: an input's loads move behind
-# the buffer, and an output moves in front of it. Antenna diodes stay on the
-# port's net. The scan ports, stitched after the flow buffered its ports,
-# are the ones that need it.
-proc eco::buffer_ports {channel cell} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set passive {^sg13g2_(buf|dlygate|antenna)}
-  set added 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set logic {}
-    foreach iterm [$net getITerms] {
-      if {![regexp $passive [[[$iterm getInst] getMaster] getName]]} {
-        lappend logic $iterm
-      }
-    }
-    if {$logic eq {}} {
-      continue
-    }
-    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set inner [odb::dbNet_create $block port_net_$name]
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm $logic {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
-    }
-    incr added
-  }
-  puts $channel "ports meeting logic: $added buffered with $cell"
-}
-
-# Signal drivers whose output slew at the slow corner is above SLEW (ns) on a
-# path with less than SLACK (ns) of setup slack, or above LOADED (ns) on any
-# path, get a buffer next to them that takes the whole wire. Such a driver is
-# a weak cell at the near end of a long route: on run R3 a lane's squarer
-# went through an xor2_1 with 1.18 ns of slew (the kit has no stronger XOR),
-# and a table read-back register drove 0.296 pF against its 0.300 limit
-# with 1.86 ns. Sizing alone cannot mend either, and the resizer's own load
-# repair times the routed nets on wire-load models (EST-0027), where neither
-# shows.
-proc eco::buffer_slow_drivers {channel slew slack loaded cell} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical */* -filter "direction == output"] {
-    if {[get_property $pin is_clock]} {
-      continue
-    }
-    set pin_slew [get_property $pin slew_max]
-    if {$pin_slew eq "" || $pin_slew eq "INF" || $pin_slew <= $slew} {
-      continue
-    }
-    set pin_slack [get_property $pin slack_max]
-    if {$pin_slew > $loaded || ($pin_slack ne "INF" && $pin_slack < $slack)} {
-      lappend drivers [list [get_full_name $pin] $pin_slew $pin_slack]
-    }
-  }
-  set index 0
-  foreach entry $drivers {
-    lassign $entry name pin_slew pin_slack
-    set pin [get_pins $name]
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
-      -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
-      -buffer_name eco_driver_buffer_$index -net_name eco_driver_net_$index
-    puts $channel [format "slow driver %s: slew %.3f ns, slack %s, buffered" $name $pin_slew $pin_slack]
-    incr index
-  }
-  puts $channel "slow drivers: $index buffered with $cell"
 }

@@ -25,7 +25,7 @@ GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone
 PLACE_INPUTS     = flow/detail_place_post.tcl
 CTS_INPUTS       = flow/config_route.mk constraints/dmap_capture.sdc $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl capture_hold.tcl)
 GRT_INPUTS       = constraints/dmap_capture.sdc $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl slow_drivers.tcl capture_hold.tcl)
-ECO_INPUTS       = $(addprefix flow/,eco.tcl eco_steps.tcl eco.mk)
+ECO_INPUTS       = $(addprefix flow/,eco.tcl eco_steps.tcl eco.mk port_buffers.tcl slow_drivers.tcl)
 FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl clock_figures.tcl)
 
 SYNTH_KEY     = $(eval SYNTH_KEY := $(shell { echo $(FLOW_TOOLS) '$(FLOW_ARGS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-16))$(SYNTH_KEY)
