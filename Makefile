@@ -40,7 +40,8 @@ signoff-early: global-place
 # The whole chain from the RTL: the flow to GDS and the hand-off views, the
 # sign-off command over every check, then the project's own checks on its
 # layout and parasitics, the stage report, the floorplan and scan rules, the
-# utilization of the routed L, the clone list and the hand-off SDCs. Every part runs, so that one miss does not
+# utilization of the routed L, the clone list, the hand-off SDCs and a
+# metal-only change routed incrementally on the final layout. Every part runs, so that one miss does not
 # hide another, and the target fails if any part did. SIGNOFF_FLAGS passes
 # --record or --release to the sign-off command.
 SIGNOFF_OUT   := build/signoff/dmap
@@ -62,6 +63,7 @@ signoff: views
 	$(MAKE) --no-print-directory floorplan-check utilization-final || failed=1; \
 	$(MAKE) --no-print-directory clone-check CLONE_DB=$(SIGNOFF_OUT)/layout/final.odb || failed=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-check || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: FAIL, see above"; fi; \
 	exit $$failed
 
