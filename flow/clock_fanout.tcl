@@ -35,12 +35,12 @@ foreach net [$block getNets] {
 
 # ACROSS AN SRAM
 # The builder's clusters ignore the SRAMs, so a few leaf buffers land on the
-# far side of a macro from some of their registers, and the routed net runs
-# round its end. Such clock pins saw up to 0.54 ns of slew at the typical
-# corner, against 0.15 ns allowed. Each leaf is kept on one side: a buffer
-# whose registers all lie beyond a macro moves to their middle, and one with
-# registers on both sides gets a twin of the same size on its own input,
-# which takes the far ones. Either way the registers stay at the depth that
+# far side of a macro from some of their registers or clock gates, and the
+# routed net runs round its end. Such clock pins saw up to 0.54 ns of slew at the typical
+# corner, against 0.15 ns allowed, and a clock gate 0.35 ns. Each leaf is kept
+# on one side: a buffer whose sinks all lie beyond a macro moves to their
+# middle, and one with sinks on both sides gets a twin of the same size on its
+# own input, which takes the far ones. Either way the registers stay at the depth that
 # the builder balanced. A clock gate with registers beyond a macro gets a
 # buffer ahead of those.
 proc across_sram {x0 y0 x1 y1 macros} {
@@ -84,7 +84,7 @@ foreach net [$block getNets] {
     set box [$iterm getBBox]
     set x [$box xCenter]
     set y [$box yCenter]
-    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]
+    if {[regexp {^sg13g2_(sdf|s?lgcp)} [[[$iterm getInst] getMaster] getName]]
         && [across_sram $driver_x $driver_y $x $y $macros]} {
       lappend far $iterm
       incr sum_x $x

@@ -91,6 +91,23 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   incr antenna_rounds
 }
 eco::restore_rules $released
+
+# RULES BACK ON MOVED NEIGHBOURS
+# A net with a non-default rule that the router ripped up as a neighbour was
+# laid again without its rule (on the first layout with the north clock pin,
+# a trunk net). Such nets lose their wires once more and are routed with the
+# rule, while every other net keeps its wire and gives up its rule as before.
+set first_rewired [eco::rewired_nets $block $wires]
+set moved_rules [lmap entry $released {
+  expr {[[lindex $entry 0] getName] in $first_rewired ? [lindex $entry 0] : [continue]}
+}]
+if {[llength $moved_rules] > 0} {
+  puts $report "routed once more with their non-default rule: [llength $moved_rules] nets [lsort [lmap net $moved_rules {$net getName}]]"
+  eco::destroy_wires $block $moved_rules
+  set released [eco::release_rules $block $moved_rules]
+  detailed_route {*}$route_arguments
+  eco::restore_rules $released
+}
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 set rewired [eco::rewired_nets $block $wires]
