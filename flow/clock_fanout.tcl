@@ -130,8 +130,8 @@ foreach net [$block getNets] {
 utl::info FLW 983 "Leaves across an SRAM: $moved buffers moved to their registers, $twins split by a twin, $gated clock gate branches buffered."
 
 # SPARE FLOPS
-# The tree builder leaves the spare flops on the port's net, since they drive
-# nothing. Each joins the nearest leaf with room under the fanout limit.
+# A spare flop that the tree builder left on the port's net, since it drives
+# nothing, joins the nearest leaf with room under the fanout limit.
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -154,6 +154,10 @@ foreach net [$block getNets] {
 set joined 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set flop_clock [[$inst findITerm CLK] getNet]
+  if {$flop_clock ne "NULL" && [llength [$flop_clock getBTerms]] == 0} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -121,7 +121,7 @@ foreach site $sites {
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       if {[$mterm getName] eq "CLK"} {
