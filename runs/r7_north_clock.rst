@@ -24,8 +24,11 @@ Three starts stopped at or before the tree and shaped the flow:
   cells``). The root is now one buf_8 next to the macro tree's first buffer,
   and the builder's delay chain toward the register tree is laid between the
   root and that tree instead of down the corridor from the pin.
-- The spare flops, which drive nothing, were left on the port's net by the
-  builder (arrival 0 ns in the tree report). Each now joins the nearest leaf.
+- The spare flops came out unclocked (arrival 0 ns in the tree report, and
+  28 unclocked register pins in the CI checks on the placed design): the
+  spare step skipped their clock pin, whose LEF type is CLOCK. They were
+  joined to the nearest leaf after the tree in R7, and from R8 on they are
+  clocked from ``clk`` when they are placed.
 
 With the tree in place the mean register clock at the slow corner fell from
 3.01 ns (R6 at the same step) to 2.20 ns, and the spread from 0.66 to
