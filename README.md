@@ -89,12 +89,14 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 | `rtl/` | SystemVerilog, one module per file, top `dmap` |
 | `tb/`, `tests/cases/` | the self-checking testbench and the vectors that the model writes |
 | `model/` | the bit-exact reference model and the vector generator |
-| `constraints/` | SDC for mode `func` and mode `shift` |
+| `constraints/` | SDC for modes `func`, `shift` and `capture` |
 | `flow/` | OpenROAD-flow-scripts design configuration and our Tcl hooks |
 | `scripts/` | own checks: utilization, floorplan rules, stage report, scan shift, reset, electromigration, update loop |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, constraints, floorplan, verification, own checks, review table |
 | `runs/` | the run table and a record of each run that decided something |
+| `views/` | the committed text views of the hand-off (LEF, Liberty, SDC, pins, chains, clones, spares, stages) and the MD5 of the others |
+| `tests/faults/` | the faults that the sign-off plants to show the project's tests failing |
 
 ## Tools
 
@@ -108,13 +110,18 @@ Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
 | command | what it does |
 |---|---|
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan rules |
-| `make bench` | every run of the testbench on the RTL |
+| `make bench` | every run of the testbench on the RTL, the 2^22-beat counter run (`make bench-long`, about 45 s) included |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make place`, `make gds` | the flow under `build/flow`, to placement or to GDS, the ECO round included |
 | `make eco` | the ECO round on the routed database (`flow/eco.tcl`) |
-| `make views` | hand-off views in `build/views`: GDS, LEF of the L, Liberty a corner, netlist, SPEF a corner, SDC, clone list |
-| `make signoff` | every result from the RTL: the flow to GDS, the views, `signoff run`, the own checks, the stage report, the floorplan rules and the routed utilization |
+| `make views` | hand-off views in `build/views`: GDS, LEF of the L, Liberty a corner and a test-mode view, netlist, SPEF a corner, a stand-alone SDC for each mode and corner, pin table, scan chains, clone list, spare list, stage report |
+| `make views-commit` | copy the text views into `views/` with the MD5 of the GDS, netlist and SPEF |
+| `make signoff` | every result from the RTL: the flow to GDS, the views, `signoff run`, the own checks, the stage report, the floorplan rules, the routed utilization, the clone list, the hand-off SDCs and the metal-only change |
 | `make stages` | the stage report |
 | `make own-checks` | scan shift, four-state reset, electromigration and update loop |
+| `make clone-check` | every `clk` register over 16 loads on the final layout is cloned and listed |
+| `make handoff-sdc-check` | each hand-off SDC, read into a bare OpenSTA session with the views, gives the sign-off slack within 5 ps |
+| `make metal-eco-check` | a spare buffer wired into one net of the final layout and routed incrementally, every other wire unchanged |
+| `make release` | `signoff run --release` on the build that `make signoff` left |
 
 `.ci/run` installs what is missing and calls `make test`.
