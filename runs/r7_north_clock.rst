@@ -74,3 +74,11 @@ once more, with their rule, the nets with a non-default rule that the router
 moved.
 
 Not run on R7: sign-off and the views, since the fast-corner hold miss stood.
+
+A partial sign-off run on R7 (``--only`` equiv, rtl, structure, crossings,
+exceptions, sdc, constrained, electrical, clocks and slack) passed every
+check but slack, which failed on the same paths in all three modes:
+``hold/func/fast_1p32V_m40C: -0.044214 ns ... u_context.g_decision[0].s05_point[10]$_DFF_P_/Q
+to u_context.g_decision[1].s05_point[0]$_DFF_P_/SCD; 10 of 7185 endpoints
+miss``. Mode ``capture`` met setup and hold everywhere else, and equivalence
+and structure passed with the spare cells in.
