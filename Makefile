@@ -11,7 +11,7 @@ EARLY_DB := build/flow/results/ihp-sg13g2/dmap/base/3_3_place_gp.odb
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test signoff signoff-ci signoff-early
+.PHONY: help test signoff signoff-ci signoff-early release
 
 help:
 	@echo "make test          CI: lock, design, bench, mutants; flow through global placement; early sign-off; floorplan rules"
@@ -27,6 +27,7 @@ help:
 	@echo "make views         hand-off views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, stage report, lists"
 	@echo "make views-commit  copy the text views into views/ with the MD5 manifest of the others"
 	@echo "make signoff       every result from the RTL: flow to GDS, views, signoff run, own checks, stage report"
+	@echo "make release       signoff run --release on that build: nothing open, release faults included"
 
 # FUNCTION
 signoff-ci:
@@ -66,6 +67,12 @@ signoff: views
 	$(MAKE) --no-print-directory metal-eco-check || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: FAIL, see above"; fi; \
 	exit $$failed
+
+# RELEASE
+# The release bars on the build that make signoff left: nothing may be open,
+# and the faults marked for the release run on copies of that build.
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 # CI
 test: signoff-ci flow-ci signoff-early floorplan-check

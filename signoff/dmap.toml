@@ -93,6 +93,10 @@ built = "build/views/dmap_scan_chains.txt"
 committed = "views/dmap_stages.rst"
 built = "build/views/dmap_stages.rst"
 
+[[rebuilt]]
+committed = "views/dmap_*.sdc"
+built = "build/views/dmap_*.sdc"
+
 # FAULTS
 # Each RTL patch breaks one rule of the specification, and a run of the bench must fail.
 [[fault]]
@@ -171,3 +175,11 @@ command = "make -o final utilization-final"
 says = "utilization: FAIL the database has no floorplan"
 release = true
 needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"]
+
+[[fault]]
+name = "clone_row_lost"
+build = "sed -i '2d' build/flow/reports/ihp-sg13g2/dmap/base/clone_list.tsv"
+command = "make clone-check"
+says = "but no row in the clone list"
+release = true
+needs = ["build/flow/results/ihp-sg13g2/dmap/base/6_final.odb", "build/flow/reports/ihp-sg13g2/dmap/base/clone_list.tsv"]

@@ -13,8 +13,8 @@ MACRO dmap
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER Metal3 ;
-        RECT  0 1416.56 1 1416.76 ;
+      LAYER Metal4 ;
+        RECT  997.24 1424.06 997.64 1425.06 ;
     END
   END clk
   PIN llr_tdata[0]
@@ -542,7 +542,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1417.82 1 1418.02 ;
+        RECT  0 1416.98 1 1417.18 ;
     END
   END sym_tdata[10]
   PIN sym_tdata[11]
@@ -550,7 +550,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1418.24 1 1418.44 ;
+        RECT  0 1417.4 1 1417.6 ;
     END
   END sym_tdata[11]
   PIN sym_tdata[12]
@@ -558,7 +558,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1418.66 1 1418.86 ;
+        RECT  0 1417.82 1 1418.02 ;
     END
   END sym_tdata[12]
   PIN sym_tdata[13]
@@ -566,7 +566,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1419.08 1 1419.28 ;
+        RECT  0 1418.24 1 1418.44 ;
     END
   END sym_tdata[13]
   PIN sym_tdata[14]
@@ -574,7 +574,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1419.5 1 1419.7 ;
+        RECT  0 1418.66 1 1418.86 ;
     END
   END sym_tdata[14]
   PIN sym_tdata[15]
@@ -582,7 +582,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1419.92 1 1420.12 ;
+        RECT  0 1419.08 1 1419.28 ;
     END
   END sym_tdata[15]
   PIN sym_tdata[1]
@@ -646,7 +646,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1416.98 1 1417.18 ;
+        RECT  0 1416.14 1 1416.34 ;
     END
   END sym_tdata[8]
   PIN sym_tdata[9]
@@ -654,7 +654,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1417.4 1 1417.6 ;
+        RECT  0 1416.56 1 1416.76 ;
     END
   END sym_tdata[9]
   PIN sym_tvalid
@@ -662,7 +662,7 @@ MACRO dmap
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1416.14 1 1416.34 ;
+        RECT  0 1419.5 1 1419.7 ;
     END
   END sym_tvalid
   PIN VSS
