@@ -233,3 +233,98 @@ Second review
        every scan port is timed against its chain's clock.
      - Sign-off timing in mode ``shift``: every scan port has a setup and a
        hold path.
+
+Review of the signed-off layout
+-------------------------------
+
+The layout of run R6 was read as a hand-off. Each finding below was fixed at
+its cause in the layout of run R8 (runs/r8_second_layout.rst) or is listed
+as open with its best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - LR-1
+     - The hand-off SDCs sourced a helper of the build machine and hung the
+       port delays on internal register pins. The clock insertion delay was
+       given once, at the slow corner, and not for ``ring_clk``. The Liberty
+       views had no arcs for ``scan_en`` and ``scan_mode``, and no chain
+       description was handed off.
+     - high
+     - A stand-alone SDC for each mode and corner with clocks and budgets on
+       the ports and the insertion delay of that corner
+       (flow/views_sdc.tcl), a test-mode Liberty view, the scan chain
+       description with the clones, the spare list, the pin table and the
+       stage report among the views. doc/integration.rst gives both
+       clocks' insertion delay at every corner.
+     - ``make handoff-sdc-check``: each hand-off SDC in a bare OpenSTA
+       session with the views alone gives the sign-off slack of its mode
+       and corner within 5 ps. ``rebuilt`` compares the committed views.
+   * - LR-2
+     - ``clk`` sat in the symbol bus on the west strip, and its trunk ran
+       840 um east, down the corridor and 425 um back west. The mean
+       register clock at the slow corner was 2.80 ns, with 0.93 ns of
+       spread.
+     - high
+     - ``clk`` is alone on the north edge at the head of the corridor. The
+       root is a buffer next to the macro tree's first buffer in the
+       corridor, and a trunk of two buf_8 runs straight down to it, at
+       double width and spacing. Each clock leaf, clock gates included, is
+       kept on one side of every SRAM.
+     - R8: mean 2.18 ns at the slow corner (1.39 typical, 0.95 fast). The
+       spread is 1.006 ns and stays open: 31 pins behind leaves moved across
+       P2's upper SRAM arrive late (the record gives the cause).
+   * - LR-3
+     - ``scan_en`` was a constant in both modes, so its tree was never
+       timed, and no mode timed the capture cycle.
+     - high
+     - Mode ``capture`` at 25 MHz with ``scan_mode`` 1 and ``scan_en`` timed
+       as an input. Register paths between the clocks have their hold waived
+       under the capture rule (one clock domain pulsed in each capture
+       cycle), which the scan description states. The flow repairs the
+       hold of ``scan_en`` at the root of its tree.
+     - Sign-off of R8 in modes ``func``, ``shift`` and ``capture`` at every
+       corner.
+   * - LR-4
+     - The ECO round removed every signal wire, because the detailed router
+       could not read its routes back (``DRT-1010``, 334,674 false
+       violations). The round also patched the flow's port buffers, far
+       clock pins and slow drivers.
+     - high
+     - The cause was the extraction in the same session, which rewrites
+       every wire (runs/lr4_router_readback.rst). The round extracts in a
+       session of its own and routes only the changed nets. The flow buffers
+       the scan ports after stitching, keeps clock leaves on one side of the
+       SRAMs and buffers slow drivers on the global routes.
+     - R8's ECO round: 31 instances changed (R6: 97), 140 nets routed again,
+       0 violations. ``make metal-eco-check`` routes a spare buffer into the
+       final layout incrementally.
+   * - LR-5
+     - The block had no spare cells.
+     - medium
+     - 392 spares in 28 clusters over the four channels, the corridor, the
+       bay and the ring node, inputs tied low, outputs open, on no chain.
+     - ``views/dmap_spares.tsv``; sign-off of R8 with the spares in.
+   * - LR-6
+     - README and records disagreed or lacked a run behind a figure.
+     - medium
+     - Every figure of the README and of this table names the run record
+       that holds it.
+     - runs/r8_second_layout.rst and the release record.
+   * - LR-7
+     - Two mutants needed a directed run: seed 3's hold-back of a table read
+       and seed 2's bit 22 of the LLR beat counter.
+     - low
+     - ``ring_reset`` now serves a read that a ring reset dropped, in a gap
+       of a full-rate burst, with a second read after it. ``beat_counter``
+       (``make bench-long``) passes 2^22 LLR beats and reads the counter
+       back over the ring. The window that the finding assumed does not
+       exist in the design (doc/verification.rst).
+     - Seed 3: 20 of 20 in control logic. Mutant 26 of seed 2 fails
+       ``beat_counter``.
