@@ -16,6 +16,7 @@ TESTBENCH = ROOT / "tests/scan/scan_shift_tb.sv"
 CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 EXTRA_BITS = 128                      # pattern bits beyond the longest chain
 Q_DELAY_NS = 0.1                      # clock-to-output of every flop in simulation
+CLONE_SUFFIX = re.compile(r"(_clone[0-9]+)+$")
 
 # Cells that pass a scan or clock signal straight through
 BUFFERS = re.compile(r"^sg13g2_(buf|clkbuf|dlygate\w*)_\d+$")
@@ -434,9 +435,17 @@ def check_structure(netlist, chains):
                 problems.append(f"{name} on chain {chain} is clocked from {clock or 'no port'}, not {CHAIN_CLOCKS[chain]}")
 
     # A copy that the clone step made shares its original's data, scan data and clock, so it shifts the same bits.
+    # Its data may come from a copy of the original's driver, which holds the same bits.
+    def data_source(index):
+        net = through_buffers(netlist, netlist.pin_net(index, "D"))[0]
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return net
+        return CLONE_SUFFIX.sub("", netlist.instances[driver[0]][1])
+
     twins = {}
     for index in owner:
-        key = (through_buffers(netlist, netlist.pin_net(index, "D"))[0],
+        key = (data_source(index),
                through_buffers(netlist, netlist.pin_net(index, "SCD"))[0],
                clock_port(netlist, netlist.pin_net(index, "CLK")))
         twins[key] = index
@@ -453,7 +462,7 @@ def check_structure(netlist, chains):
         if "SCD" not in ports["input"]:
             problems.append(f"{name} is a {cell}, which has no scan input")
             continue
-        key = (through_buffers(netlist, netlist.pin_net(index, "D"))[0],
+        key = (data_source(index),
                through_buffers(netlist, netlist.pin_net(index, "SCD"))[0],
                clock_port(netlist, netlist.pin_net(index, "CLK")))
         if key in twins:
