@@ -188,10 +188,10 @@ registers of the other. The waiver names registers, so it leaves every port
 path in place, ``scan_en`` included.
 
 ``scan_en`` may change at the mean ``ring_clk`` arrival, 0.86 ns after the
-clock edge at the slow corner, while ``clk`` reaches its registers 2.80 ns
-after the edge on average and its latest flops 3.47 ns after it. Its hold
-check therefore binds at the ``clk`` flops, and on the layout of run R6 it
-misses:
+clock edge at the slow corner of run R6, while ``clk`` reached its registers
+2.80 ns after the edge on average and its latest flops 3.47 ns after it. Its
+hold check therefore binds at the ``clk`` flops, and on the layout of run R6,
+built before the flow timed this mode, it missed:
 
 =======  ==============  ==============  ======================
 corner   worst hold      endpoints       worst setup (capture)
@@ -205,16 +205,15 @@ The worst path runs from ``scan_en`` through the four levels of its tree to
 the ``SCE`` of ``s10_valid`` (a clone), and every miss is on a path from
 ``scan_en``. Setup on ``scan_en`` has 16 ns to spare.
 
-flow/capture_hold.tcl is written to repair this in the flow, after the tree
-and again after global routing. It reads the capture file
+flow/capture_hold.tcl repairs this in the flow, after the tree and again
+after global routing. It reads the capture file
 over the func one, puts a chain of delay cells (``sg13g2_dlygate4sd3_1``)
 between the port and the root of the ``scan_en`` tree until the hold slack of
 ``scan_en`` reaches the hold margin at every corner of the session, and
 reads the func file back. In func and shift ``scan_en`` is held by case
 analysis, so the chain changes no timing there. On the clock tree database
-of run R6 and on its global route database, the script was run on copies
-(the flow itself has not yet been run with it). A second run on the repaired
-clock tree database added no cell.
+of run R6 and on its global route database, the script was first run on
+copies, and a second run on the repaired clock tree database added no cell.
 
 =============  =====  ==============  ==============  ======================
 database       cells  ``scan_en``     ``scan_en``     func slack, setup slow
@@ -227,7 +226,10 @@ database       cells  ``scan_en``     ``scan_en``     func slack, setup slow
 The clock tree figures use placement estimates and the global route figures
 the global routes, each read afresh in a capture session after the repair.
 Func setup, hold and total negative slack read the same before and after at
-both corners.
+both corners. In the flow of run R8 the repair put one delay cell at the
+root after the tree (``scan_en`` hold 0.260 ns), and the sign-off of R8 met
+setup and hold in capture at every corner (hold +0.062 ns at the fast
+corner, on a register path of func).
 
 Note that ``rst_n`` and ``scan_in`` of chains 0 to 6 are timed against
 ``ring_clk`` in func and against ``clk`` in capture. The sign-off helper
@@ -295,26 +297,26 @@ of each number:
   arrival from its minimum, so output delays come out negative where the
   budget is smaller than the insertion delay.
 
-For example, the symbol inputs at the slow corner take ``-max`` 3.3 +
-2.938 = 6.238 ns and ``-min`` 2.658 ns against ``clk``, and the LLR outputs
-``-max`` 2.6 - 2.938 = -0.338 ns and ``-min`` -2.658 ns. The integrator must
-not add the block's insertion delay again. The arrivals on run R6 are:
+For example, on run R8 the symbol inputs at the slow corner take ``-max``
+3.3 + 2.2885 = 5.5885 ns and ``-min`` 2.0705 ns against ``clk``, and the LLR
+outputs ``-max`` 2.6 - 2.2885 = 0.3115 ns and ``-min`` -2.0705 ns. The
+integrator must not add the block's insertion delay again. The arrivals on
+run R8 are:
 
 ==========  ======================  ======================
 corner      ``clk``, early to late  ``ring_clk``
 ==========  ======================  ======================
-slow        2.658 to 2.938 ns       0.816 to 0.902 ns
-typ         1.712 to 1.892 ns       0.516 to 0.570 ns
-fast        1.178 to 1.302 ns       0.347 to 0.384 ns
+slow        2.071 to 2.289 ns       0.766 to 0.847 ns
+typ         1.323 to 1.463 ns       0.487 to 0.538 ns
+fast        0.906 to 1.002 ns       0.327 to 0.361 ns
 ==========  ======================  ======================
 
 The exceptions and their reasons are carried over from the mode's SDC
 unchanged. scripts/handoff_sdc_check.tcl reads each hand-off SDC into a bare
 OpenSTA session with the hand-off netlist, the corner's SPEF and the kit's
 Liberty, and fails if its worst setup or hold slack differs from the
-sign-off figure by more than 5 ps. On run R6, with the netlist that the
-sign-off writes from the layout, all 18 figures (three modes, three corners,
-setup and hold) agreed within 0.1 ps.
+sign-off figure by more than 5 ps. On run R8 all 18 figures (three modes,
+three corners, setup and hold) agreed within 0.1 ps.
 
 The hand-off netlist must keep the 100 antenna diodes, because the SPEF
 names them. The flow's 6_final.v leaves them out, and with it the nets that

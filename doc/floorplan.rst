@@ -336,8 +336,10 @@ Across an SRAM
   was 0.93 ns once routed.
 
 Spare flops
-  The builder leaves the spare flops on the port's net, because they drive
-  nothing. Each joins the nearest leaf with room under the fanout limit.
+  The spare flops are clocked from ``clk`` when they are placed, and the
+  builder takes them into the tree as any other sink. One that it left on
+  the port's net would join the nearest leaf with room under the fanout
+  limit; on run R8 none was.
 
 SRAM clocks
   The SRAM inputs need a hold time of about 0.4 ns at the fast corner and

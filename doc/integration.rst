@@ -4,9 +4,12 @@ Ellijay-DMAP integration
 ``dmap`` is delivered as one flat hard block in IHP SG13G2: an L-shaped
 layout with eight SRAMs, a core clock ``clk`` at 136 MHz and a register ring
 clock ``ring_clk`` at 25 MHz. This note is what the chip needs to place,
-connect, time and test it. The figures come from run R6, the signed-off
-layout, unless a row says otherwise. They will be measured again on the next
-layout, which moves ``clk`` and adds spare cells.
+connect, time and test it. The figures come from run R8 (flow of commit
+3de02c4, RTL of commit c4d04b0), the layout that main builds and whose views
+are committed in views/, unless a row says otherwise. Against R6, the earlier
+signed-off layout, R8 brings ``clk`` in alone on the north edge, adds spare
+cells and a third mode, ``capture``, and hands off a stand-alone SDC for each
+mode and corner and a timing model of the test modes.
 
 Outline
 -------
@@ -25,18 +28,18 @@ Pins
 ----
 
 Every signal pin is 1 um deep and sits on the routing track grid, on Metal3
-on vertical edges and Metal4 on horizontal ones. The budget is the outside
-share of the period. It counts from the mean clock arrival at the block's
-registers (see Clocks below), so the block keeps the rest of the period less
-the setup uncertainty for its own route and register.
+on vertical edges and Metal4 on horizontal ones. The pins are 0.2 um wide,
+except ``clk`` at 0.4 um. The budget is the outside share of the period. It
+counts from the mean clock arrival at the block's registers (see Clocks
+below), so the block keeps the rest of the period less the setup uncertainty
+for its own route and register.
 
 ======================  ===  ===========  ======  ==========================================  ======  ============
 ports                   dir  edge         layer   pin centres (um)                            budget  clock
 ======================  ===  ===========  ======  ==========================================  ======  ============
-``clk``                 in   west         Metal3  (0.50, 1416.66)                                     136 MHz
-``sym_tdata[7:0]``      in   west         Metal3  x 0.50, y 1412.88 to 1415.82, 0.42 apart    3.3 ns  ``clk``
-``sym_tvalid``          in   west         Metal3  (0.50, 1416.24)                             3.3 ns  ``clk``
-``sym_tdata[15:8]``     in   west         Metal3  x 0.50, y 1417.08 to 1420.02, 0.42 apart    3.3 ns  ``clk``
+``clk``                 in   north        Metal4  (997.44, 1424.56)                                   136 MHz
+``sym_tdata[15:0]``     in   west         Metal3  x 0.50, y 1412.88 to 1419.18, 0.42 apart    3.3 ns  ``clk``
+``sym_tvalid``          in   west         Metal3  (0.50, 1419.60)                             3.3 ns  ``clk``
 ``llr_tdata[11:0]``     out  notch floor  Metal4  y 781.96, x 1217.28 to 1349.28, 12 apart    2.6 ns  ``clk``
 ``llr_tdata[23:12]``    out  notch wall   Metal3  x 1196.62, y 802.62 to 936.60, 12.18 apart  2.6 ns  ``clk``
 ``llr_tvalid``          out  notch wall   Metal3  (1196.62, 948.78)                           2.6 ns  ``clk``
@@ -53,11 +56,15 @@ ports                   dir  edge         layer   pin centres (um)              
 ``scan_out[7:0]``       out  south        Metal4  y 0.50, x 1055.04 to 1088.64, 4.8 apart     20 ns   see Test
 ======================  ===  ===========  ======  ==========================================  ======  ============
 
-The floor of the notch is its horizontal edge and the wall its vertical one.
+``clk`` is the only pin on the north edge. It sits at the head of the
+corridor between the west SRAM column and P3, so the chip can bring the
+clock in with wide spacing or shields. The symbol pins stay on the west
+edge, now as one run of 17 tracks with ``sym_tvalid`` after bit 15. The
+floor of the notch is its horizontal edge and the wall its vertical one.
 Every bus runs from bit 0 at the first location. views/dmap_pins.tsv lists
-every pin, written from the layout by flow/views_pins.tcl. The budgets were
-signed off with every input driven by sg13g2_buf_2 and with loads of 10 fF on
-the symbol and LLR ports and 20 fF on the others. Every minimum delay is 0 ns.
+every pin, written from the layout by flow/views_pins.tcl. The budgets are
+timed with every input driven by sg13g2_buf_2 and with loads of 10 fF on the
+symbol and LLR ports and 20 fF on the others. Every minimum delay is 0 ns.
 
 Supply
 ------
@@ -67,18 +74,19 @@ north-south. VSS and VDD alternate every 37.8 um, so each net repeats every
 75.6 um. The first VSS stripe is centred at x = 18.40 um and the first VDD
 stripe at x = 56.20 um.
 
-==========  =======  ===========================  ===========================================
-net         stripes  west of the notch            under the notch
-==========  =======  ===========================  ===========================================
-``VDD``     26       16, y 3.56 to 1421.91 um     10, y 3.56 to 780.82 um
-``VSS``     27       16, y 3.56 to 1421.50 um     11, y 3.56 to 780.82 um
-==========  =======  ===========================  ===========================================
+==========  =======  ====================================  ===========================================
+net         stripes  west of the notch                     under the notch
+==========  =======  ====================================  ===========================================
+``VDD``     26       16, y 3.56 to 1421.91 um              10, y 3.56 to 780.82 um
+``VSS``     27       16, y 3.56 to 1421.50 um (the five    11, y 3.56 to 780.82 um
+                     over the corridor from y 3.15 um)
+==========  =======  ====================================  ===========================================
 
 The block draws nothing on TopMetal2. The chip's TopMetal2 grid must cross
 every stripe and connect to it with TopVia2, VDD to VDD and VSS to VSS,
 because the sign-off IR drop below assumes an ideal supply on each of the 53
 stripes. Where two TopMetal2 straps wider than 5 um run side by side for more
-than 50 um they must be 5 um apart (the kit's TM2.bR). The block uses 0.17 %
+than 50 um they must be 5 um apart (the kit's TM2.bR). The block uses 0.16 %
 of the 3 % static drop of the specification (Power below), and the drop of
 the chip's grid adds to it.
 
@@ -94,42 +102,121 @@ SRAMs block Metal1 to Metal4 under themselves.
 Clocks
 ------
 
+``clk`` enters on the north edge and runs straight down the corridor on a
+trunk of two sg13g2_buf_8 to one root buffer at about (890, 718) um, next to
+the first buffer of the tree that carries the clock gates and the SRAMs. The
+trunk and the root's output are routed at twice the width and spacing of a
+signal. ``ring_clk`` has a tree of its own from its south pin to the 347
+ring node registers at the foot of the corridor.
+
+The insertion delay from the clock port was measured on the final database
+of run R8 by the flow's clock report (flow/clock_report.tcl, reports
+``6_clock_slow.txt``, ``6_clock_typ.txt`` and ``6_clock_fast.txt``), with one
+corner loaded in each session. Each figure is the arrival midway between the
+early and the late path with the 5 % derate, over the register clock pins:
+2,774 on ``clk`` (the 28 spare flops and the clones included) and 347 on
+``ring_clk``.
+
+=============================  ============  =========  ============  ===========
+clock, corner                  minimum (ns)  mean (ns)  maximum (ns)  spread (ns)
+=============================  ============  =========  ============  ===========
+``clk``, slow 1.08 V 125 C     1.792         2.178      2.798         1.006
+``clk``, typical 1.2 V 25 C    1.128         1.393      1.892         0.764
+``clk``, fast 1.32 V -40 C     0.755         0.954      1.373         0.618
+``ring_clk``, slow             0.670         0.807      0.827         0.157
+``ring_clk``, typical          0.425         0.512      0.532         0.107
+``ring_clk``, fast             0.284         0.344      0.363         0.079
+=============================  ============  =========  ============  ===========
+
+The mean of ``clk`` at the slow corner is 2.18 ns against 2.80 ns on R6,
+because the trunk no longer runs along the north strip and back. The spread
+is 1.006 ns (R6: 0.93 ns), for the reason given under Limitations. The
+registers at the ports are held nearer the mean: at the slow corner the
+sign-off of R8 found them within 0.201 ns of it on ``clk`` (42 port
+registers) and 0.137 ns on ``ring_clk`` (206), against limits of 0.5 and
+1.2 ns. The SRAM clocks arrive 0.155 to 0.713 ns before the mean of ``clk``
+at the slow corner, by design (doc/floorplan.rst, Clock trees).
+
+Balancing against the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The port budgets count from the mean arrival of each clock at the block's
 register clock pins, not from the clock port. The chip's tree must therefore
-treat ``clk`` and ``ring_clk`` as pins of a sub-tree with the insertion delay
-below (a macro clock pin with an insertion delay, in the chip's CTS), and
-reach them that much earlier than its own registers. The block's registers
-then clock with the chip's, and the budgets above hold as they stand. If the
-chip balances a clock port as a leaf, every register behind it clocks later
-by the mean insertion delay: each output of the block leaves that much later
-and each input reaches a register that much later, which the chip has to
-take from its own side of the budget (and a minimum delay of 0 ns on an input
-then needs that much more hold margin).
+treat ``clk`` and ``ring_clk`` as pins of a sub-tree with the mean insertion
+delay above (a macro clock pin with an insertion delay, in the chip's CTS),
+and reach them that much earlier than its own registers: 2.178 ns for
+``clk`` and 0.807 ns for ``ring_clk`` at the slow corner. The block's
+registers then clock with the chip's, and the budgets hold as they stand.
+If the chip balances a clock port as a leaf, every register behind it
+clocks later by the mean insertion delay. Each output of the block then
+leaves that much later and each input reaches a register that much later,
+which the chip has to take from its own side of the budget, and a minimum
+delay of 0 ns on an input then needs that much more hold margin.
 
-The insertion delay from the clock port was measured on the final database of
-run R6 by the flow's clock report (flow/clock_report.tcl), with one corner
-loaded in each session. Each figure is the arrival midway between the early
-and the late path with the 5 % derate, over the register clock pins (2,741 on
-``clk``, clones included, and 347 on ``ring_clk``):
+The timing arcs of the Liberty views count from the clock pin as well, so
+they contain the block's tree. A chip timed with the Liberty view or with
+the netlist and SPEF sees the insertion delay once, through the block.
 
-=============================  ============  =========  ============
-clock, corner                  minimum (ns)  mean (ns)  maximum (ns)
-=============================  ============  =========  ============
-``clk``, slow 1.08 V 125 C     2.382         2.799      3.310
-``clk``, typical 1.2 V 25 C    1.508         1.802      2.219
-``clk``, fast 1.32 V -40 C     1.020         1.240      1.596
-``ring_clk``, slow             0.737         0.859      0.873
-``ring_clk``, typical          0.464         0.543      0.554
-``ring_clk``, fast             0.310         0.365      0.374
-=============================  ============  =========  ============
+Hand-off SDCs
+~~~~~~~~~~~~~
 
-The spread of ``clk`` (0.93 ns at the slow corner) lies mostly behind the
-buffers that feed registers beyond the SRAMs. The registers at the ports are
-held nearer the mean: at the slow corner the sign-off of R6 found them within
-0.235 ns of it on ``clk`` (42 port registers) and 0.122 ns on ``ring_clk``
-(206), against limits of 0.5 and 1.2 ns. The SRAM clocks arrive 0.26 to 0.68 ns
-before the mean of ``clk`` at the slow corner, by design (doc/floorplan.rst,
-Clock trees).
+The SDCs that time the block stand-alone (``views/dmap_MODE_CORNER.sdc``,
+for modes func, shift and capture at the slow, typical and fast corners)
+already carry the insertion delay of their corner. They are written by
+flow/views_sdc.tcl, one corner to a session, from the mode's SDC in
+constraints/ and the routed layout with that corner's SPEF. The sign-off
+SDCs hang every port delay on a reference register inside the block, the one
+whose clock arrives nearest the mean, which only the sign-off tools can do.
+The script reads that register's early and late arrival at the corner, with
+the derates, and writes each port delay against the clock edge at the port
+instead:
+
+- an input delay adds the late arrival to its maximum and the early arrival
+  to its minimum;
+- an output delay subtracts the late arrival from its maximum and the early
+  arrival from its minimum, so it comes out negative where the budget is
+  smaller than the insertion delay.
+
+views/dmap_func_slow.sdc, for example, contains exactly these parts:
+
+- a header line naming its source (``dmap_func.sdc``) and corner, and a line
+  giving the arrivals that were added, ``clk`` 2.0705 to 2.2885 ns and
+  ``ring_clk`` 0.7660 to 0.8466 ns;
+- ``clk`` at 7.352 ns and ``ring_clk`` at 40 ns on their ports, the setup
+  uncertainties of 0.22 and 1.0 ns and the hold uncertainty of 0.05 ns,
+  ``set_propagated_clock [all_clocks]`` and the 5 % early and late derates;
+- ``scan_en`` and ``scan_mode`` at 0 by case analysis;
+- sg13g2_buf_2 driving every input, and loads of 10 fF on ``sym_*`` and
+  ``llr_*`` and 20 fF on the others;
+- ``sym_*`` at ``-max`` 5.5885 ns (3.3 + 2.2885) and ``-min`` 2.0705 ns,
+  and ``llr_*`` at ``-max`` 0.3115 ns (2.6 - 2.2885) and ``-min``
+  -2.0705 ns, against ``clk``;
+- the south-edge inputs at ``-max`` 20.8466 and ``-min`` 0.7660 ns, and its
+  outputs at ``-max`` 19.1534 and ``-min`` -0.7660 ns, against ``ring_clk``;
+- the exceptions of the func SDC with their reasons, unchanged: the crossing
+  bounds of 7.352 ns (``ring_clk`` to ``clk``) and 40 ns (``clk`` to
+  ``ring_clk``) with ``-ignore_clock_latency``, hold removed between the two
+  clocks, and 27.352 ns from ``rst_n`` and ``scan_in[0]`` to ``[6]`` to
+  ``clk``.
+
+Nothing in them refers to the sign-off tools or to a reference pin. The
+arrivals that each corner adds are:
+
+==========  ======================  ======================
+corner      ``clk``, early to late  ``ring_clk``
+==========  ======================  ======================
+slow        2.0705 to 2.2885 ns     0.7660 to 0.8466 ns
+typ         1.3232 to 1.4625 ns     0.4867 to 0.5379 ns
+fast        0.9061 to 1.0015 ns     0.3267 to 0.3611 ns
+==========  ======================  ======================
+
+The integrator must not add the block's insertion delay again when reading
+these files. The shift and capture files are built the same way, with both
+clocks at 40 ns and every port 20 ns against the clock behind it (see
+Test). ``make handoff-sdc-check`` reads each of the nine into a bare OpenSTA
+session with the hand-off netlist, the corner's SPEF and the kit's Liberty,
+and fails if its worst setup or hold slack differs from the sign-off figure
+by more than 5 ps.
 
 ``clk`` and ``ring_clk`` are asynchronous in functional use. Every path
 between them ends on a two-flop synchronizer or on data held stable under a
@@ -157,31 +244,45 @@ Test
 The block has full scan with eight chains and is timed in three modes. The
 tester drives both clocks in the test modes.
 
-=======  =============  =====================================  ==============================================
-mode     ``scan_mode``  ``scan_en``                            clocks
-=======  =============  =====================================  ==============================================
-func     0              0                                      ``clk`` 136 MHz, ``ring_clk`` 25 MHz,
-                                                               asynchronous
-shift    1              1                                      both 25 MHz, in phase
-capture  1              input, 20 ns against ``ring_clk``      both 25 MHz, in phase, one clock domain pulsed
-                                                               in each capture cycle
-=======  =============  =====================================  ==============================================
+=======  ================  =======================================  ==============================================
+mode     ``scan_mode``     ``scan_en``                              clocks
+=======  ================  =======================================  ==============================================
+func     0 (case)          0 (case)                                 ``clk`` 136 MHz, ``ring_clk`` 25 MHz,
+                                                                    asynchronous
+shift    1 (case)          1 (case)                                 both 40 ns (25 MHz), in phase
+capture  1 (case)          input, timed 20 ns against ``ring_clk``  both 40 ns (25 MHz), in phase, one clock
+                                                                    domain pulsed in each capture cycle
+=======  ================  =======================================  ==============================================
+
+In the test modes every port is timed 20 ns against the clock of the chain
+or logic behind it, with 20 fF on every port:
+
+- ``clk``: ``sym_*``, ``llr_*``, ``rst_n``, ``scan_in[0]`` to ``[6]`` and
+  ``scan_out[0]`` to ``[6]``;
+- ``ring_clk``: ``ring_*``, ``ring_rst_n``, ``scan_in[7]``,
+  ``scan_out[7]``, ``scan_en`` and ``scan_mode``.
+
+In capture ``scan_en`` is an ordinary input of ``ring_clk``, so its tree is
+timed for setup and hold at every scan flop and clock gate of both clocks.
 
 The capture rule: in each capture cycle the tester pulses either ``clk`` or
 ``ring_clk``, never both, so no register path between the two domains is
 launched and captured in the same cycle. Hold between the domains' registers
-is not timed in capture for that reason, and setup stays timed at 40 ns.
+is not timed in capture for that reason, and setup stays timed at 40 ns. The
+waiver names registers only, so every port path, ``scan_en`` included, keeps
+its hold check (doc/constraints.rst, Scan capture).
 
 With ``scan_mode`` at 1:
 
 - each reset acts straight from its pin, without the synchronizer delay on
-  release;
+  release (the reset bypass in each reset synchronizer);
 - every SRAM enable is held low, so the table keeps its contents and the macro
   outputs keep the last word read. Scan does not test the SRAMs, and their BIST
-  inputs are tied low;
-- clock gates are open while ``scan_en`` is 1.
+  inputs are tied low.
 
-Chains, run R6 (views/dmap_scan_chains.txt gives every flop in shift order):
+Clock gates are open while ``scan_en`` is 1.
+
+Chains, run R8 (views/dmap_scan_chains.txt gives every flop in shift order):
 
 =====  ============  ==============  ===============  ======
 chain  clock         scan in         scan out         flops
@@ -197,19 +298,48 @@ chain  clock         scan in         scan out         flops
 =====  ============  ==============  ===============  ======
 
 The chains hold 2,947 flops, and no scan input is inverted against its
-``scan_in``. Another
-141 flops are clones of 42 registers (doc/floorplan.rst, Register cloning):
-each takes the data and scan inputs of its original, holds the same bit in
-shift and capture, and sits on no chain. The chain description lists them
-after their original. ATPG must treat a clone as an equivalent of its
-original. Spare flops are on no chain either. In shift every port is timed
-20 ns against the clock of its chain, ``scan_in[0]`` to ``[6]`` and
-``scan_out[0]`` to ``[6]`` against ``clk`` and chain 7 against ``ring_clk``.
+``scan_in``. Another 146 flops are clones of 45 registers (doc/floorplan.rst,
+Register cloning, and views/dmap_clones.tsv): each takes the data and scan
+inputs of its original, holds the same bit in shift and capture, and sits on
+no chain. The chain description lists them after their original. ATPG must
+treat a clone as an equivalent of its original.
+
+Spare cells
+~~~~~~~~~~~
+
+R8 carries 392 spare cells for metal-only changes, in 28 clusters of 14: two
+sg13g2_inv_2, two nand2_2, two nor2_2, a21oi_2, a22oi_1, xnor2_1, xor2_1,
+mux2_2, two buf_4 and one scan flop sdfrbpq_1. Each cluster also has four
+sg13g2_tielo (112 in all). views/dmap_spares.tsv lists every one with its
+master, place, orientation and region, the region being taken from where the
+cell was placed:
+
+============  =====  ================================================
+region        cells  clusters
+============  =====  ================================================
+P0            56     four along the channel
+P1            56     four along the channel
+P2            56     four along the channel
+P3            56     four along the channel
+corridor      98     six, and part of the two bay clusters
+ring node     56     two beside the ring node's registers, and the two
+                     southernmost corridor clusters, which lie in the
+                     ring node's area
+bay           14     the rest of the two bay clusters
+total         392    28
+============  =====  ================================================
+
+Every input of a spare is tied low, eight pins to a tielo cell of its
+cluster, and every output is open. The 28 spare flops are the exception for
+the clock: each is clocked from ``clk`` and counts among its register clock
+pins. Their data, scan and reset inputs are tied low, so they hold 0. No
+spare sits on a scan chain, so ATPG sees the spare flops as non-scan flops
+held in reset. The gates and tie cells are dont_touch in the flow.
 
 Power
 -----
 
-The sign-off of run R6 gives 58.78 mW at the typical corner (1.2 V, 25 C) in
+The sign-off of run R8 gives 58.98 mW at the typical corner (1.2 V, 25 C) in
 mode func, on the sustained full-rate workload of the testbench (55.95 us, two
 cycles a symbol). The activity comes from a simulation without cell delays,
 so glitch power is not included. Leakage is 0.01 mW of the total.
@@ -217,38 +347,54 @@ so glitch power is not included. Leakage is 0.01 mW of the total.
 ======================  ============
 part                    power (mW)
 ======================  ============
-clock network           17.64
+clock network           17.87
 SRAMs                   16.43
-registers               14.21
-combinational logic     10.51
-total                   58.78
+registers               14.40
+combinational logic     10.28
+total                   58.98
 ======================  ============
 
-The static IR drop in the sign-off of R6, with ideal supplies on every
-TopMetal1 stripe, is 1.95 mV (0.163 %) on VDD and 2.00 mV (0.166 %) on VSS,
-against 3 % per rail.
+The static IR drop in the same sign-off, on the same workload at the typical
+corner and with ideal supplies on every TopMetal1 stripe, is 1.74 mV
+(0.145 %) on VDD and 1.93 mV (0.161 %) on VSS, against 3 % per rail. The
+worst points lie in P1's channel, at (540, 604) um on VDD and at a clock
+buffer at (515, 601) um on VSS.
 
 Views
 -----
 
 ``make views`` builds the views from the final database into build/views,
 and views/README.rst names the script that writes each one. The text views
-are committed in views/, and the sign-off compares them with a fresh build.
+are committed in views/ by ``make views-commit``, and the sign-off compares
+them with a fresh build. The GDS, the netlist and the SPEF are not
+committed, and views/MANIFEST.md5 holds their sums and names the build.
 
-========================  ==========================================  ======================
-view                      contents                                    corners
-========================  ==========================================  ======================
-``dmap.gds``              the layout, SRAMs included
-``dmap.lef``              abstract of the L
-``dmap.v``                netlist without fill cells
-``dmap_<corner>.spef``    parasitics                                  slow, typ, fast
-``dmap_<corner>.lib``     timing model, mode func                     slow, typ, fast
-``dmap_pins.tsv``         every signal pin
-``dmap_scan_chains.txt``  chains in shift order, with the clones
-``dmap_clones.tsv``       cloned registers, fanout and slack
-``dmap_spares.tsv``       spare cells with master, place and region
-``dmap_stages.rst``       stage report                                slow
-========================  ==========================================  ======================
+=============================  ===================================================  ======================
+view                           contents                                             corners
+=============================  ===================================================  ======================
+``dmap.gds``                   the layout, SRAMs included
+``dmap.lef``                   abstract of the L
+``dmap.v``                     netlist without fill and tap cells, with the
+                               antenna diodes, which the SPEF names
+``dmap_<corner>.spef``         parasitics                                           slow, typ, fast
+``dmap_<corner>.lib``          timing model, mode func                              slow, typ, fast
+``dmap_test_<corner>.lib``     timing model of the test modes, with arcs on         slow, fast
+                               ``scan_en`` and ``scan_mode``
+``dmap_<mode>_<corner>.sdc``   stand-alone constraints of func, shift and           slow, typ, fast
+                               capture, insertion delay included
+``dmap_pins.tsv``              every signal pin
+``dmap_scan_chains.txt``       chains in shift order, with the clones
+``dmap_clones.tsv``            cloned registers, fanout and slack
+``dmap_spares.tsv``            spare cells with master, place and region
+``dmap_stages.rst``            stage report                                         slow
+``MANIFEST.md5``               sums of the GDS, the netlist and the SPEF
+=============================  ===================================================  ======================
+
+The func Liberty views come from the func SDC, which holds ``scan_en`` and
+``scan_mode`` by case analysis, so neither port has an arc there. The test
+views come from the capture SDC with ``scan_mode`` set free as well, and
+give both ports setup and hold arcs against ``clk`` and ``ring_clk``. They
+are written for the slow and fast corners only.
 
 The slow corner is 1.08 V and 125 C with 12 % more wire capacitance than the
 kit's nominal extraction, the typical corner 1.2 V and 25 C, and the fast
@@ -258,30 +404,32 @@ the kit's -55 C one.
 Limitations and open items
 --------------------------
 
-- Every figure here is from run R6. The next layout moves ``clk`` off the
-  symbol bus and adds spare cells, so the pin places, the insertion delays and
-  the chains will change.
-- Mode capture was not timed on R6. Its sign-off comes with the next layout.
-- R6 has no spare cells. ``make views`` fails at the spare list on R6, and
-  views/ has no dmap_spares.tsv.
-- The Liberty views are written in mode func, so ``scan_en`` and
-  ``scan_mode`` have no timing arcs. A timing model of the test modes and a
-  hand-off SDC for each mode, with budgets against the ports, are still to
-  join the views. The SDCs in build/views are the sign-off ones, which source
-  a script of the sign-off tools and cannot be read by the chip's tools.
-- On R6 ``make clone-check`` fails with 46 registers over 16 loads, counted
-  through buffers, hold delay cells and inverters. flow/clone.tcl counts
-  through buffers only, so it did not see ``u_update_ctrl.table_capture``
-  with 450 loads behind an inverter. Counted through buffers alone, four
-  remain, because cloning adds loads to the registers that feed the cloned
-  ones and the single pass of flow/clone.tcl does not count them again:
-  ``u_ring_node.shift[2:0]`` drive 37 to 39 loads, ``u_update_ctrl.s09_valid``
-  20, and one clone of ``s10_valid`` 24.
+- R8 is not signed off yet. ``make signoff`` on R8 gave ``SIGNOFF PASS``
+  from the sign-off command, and the hand-off SDC check, the clone check,
+  the scan shift, the reset check and the update loop passed, but ``make
+  metal-eco-check`` failed: it cannot connect a spare buffer, because the
+  spare gates are dont_touch (``ODB-0370 Attempt to disconnect term A of
+  dont_touch instance spare_0_11_buf_4``). Until the whole command passes,
+  the signed-off design is R6 (commit e50d9b9).
+- The ``clk`` register arrivals spread over 1.006 ns at the slow corner on
+  R8 (R6: 0.93 ns), while the mean insertion fell from 2.80 to 2.18 ns.
+  31 clock pins arrive late, up to 2.80 ns: bank 5's table word registers,
+  one clone of ``s10_valid`` and one spare flop. Their leaf was moved across
+  P2's SRAM onto the registers' side, and the wire from its branch buffer
+  now runs round the SRAM's end. At the other end bank 7's read registers
+  arrive at 1.79 ns. Hold is met at every corner, but the spread costs setup
+  on paths launched from the late registers. A tree that balances the moved
+  branches is still to come.
 - The LEF obstructs each of Metal1 to TopMetal1 over the whole L, so the
   signal and supply pins lie inside the obstruction of their own layer. A
   chip tool that reads an obstruction over a pin of its layer as a blockage
   needs the pin areas cut out of it.
 - The SRAMs are not covered by scan, and no memory test access is brought out.
-- A change after hand-off needs the whole design routed again, because the
-  detailed router cannot read back the routes to the SRAM pins
-  (doc/floorplan.rst, ECO on the routed design).
+- The test-mode Liberty exists for the slow and fast corners only. The func
+  Liberty has no arcs on ``scan_en`` and ``scan_mode``.
+
+A change after hand-off no longer needs the whole design routed again. The
+ECO round routes only the changed nets and their neighbours (140 nets on
+R8, doc/floorplan.rst, ECO on the routed design). A metal-only change with
+a spare gate has to release its dont_touch before rewiring it, which is
+where ``make metal-eco-check`` stops on R8.

@@ -11,7 +11,7 @@ Ports
 =====================  ===  =====  ======  =======================================
 port                   dir  width  edge    function
 =====================  ===  =====  ======  =======================================
-``clk``                in   1      west    core clock, 136 MHz
+``clk``                in   1      north   core clock, 136 MHz
 ``rst_n``              in   1      south   core reset, active low
 ``sym_tvalid``         in   1      west    symbol beat valid
 ``sym_tdata``          in   16     west    Q in [15:8], I in [7:0], two's complement
