@@ -1,16 +1,16 @@
 name,figure,value
 dmap,bench_cycles_per_symbol,2
 dmap,bench_latency_cycles,17
-dmap,cell_area_um2,567680
+dmap,cell_area_um2,568192
 dmap,core_area_um2,2.81413e+06
 dmap,die_area_um2,2.84282e+06
-dmap,excepted_endpoints,1651
-dmap,exceptions,11
-dmap,hold_slack_ns,0.022363
+dmap,excepted_endpoints,2161
+dmap,exceptions,14
+dmap,hold_slack_ns,0.061676
 dmap,max_delays_ns,74.704
 dmap,period_ns,7.352
-dmap,power_mw,58.7804
-dmap,setup_slack_ns,0.235385
+dmap,power_mw,58.9804
+dmap,setup_slack_ns,0.227932
 dmap,synth_cells,42049
-dmap,timed_endpoints,14572
-dmap,wire_length_um,2.14782e+06
+dmap,timed_endpoints,24539
+dmap,wire_length_um,2.15221e+06

@@ -28,20 +28,21 @@ foreach inst [$block getInsts] {
 set spare [expr {[llength $spares] ? [$block findInst [lindex [lsort $spares] 0]] : {}}]
 
 # NET
-# The load pin of a plain signal net (one driver, a cell input) nearest the
-# spare, or without a spare, nearest the middle of the core. ECO_CHECK_NET
+# The load pin of a plain signal net (one driver, a cell input, no spare and
+# no tie net of the spares) nearest the spare, or without a spare, nearest
+# the middle of the core. ECO_CHECK_NET
 # names the net instead.
 proc signal_loads {net} {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
     return {}
   }
-  if {[llength [$net getBTerms]] || [$net getWire] eq "NULL"} {
+  if {[llength [$net getBTerms]] || [$net getWire] eq "NULL" || [$net isDoNotTouch]} {
     return {}
   }
   set drivers 0
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isCore]} {
+    if {![[[$iterm getInst] getMaster] isCore] || [string match spare_* [[$iterm getInst] getName]]} {
       return {}
     }
     switch [$iterm getIoType] {
@@ -161,10 +162,15 @@ if {$spare eq {}} {
 } else {
   set origin "spare of the layout"
 }
+
+# The flow makes the spare gates and their tie nets dont_touch, so that no
+# repair takes them. A change that uses one releases it first.
+$spare setDoNotTouch 0
 set input [$spare findITerm A]
 set output [$spare findITerm X]
 foreach iterm [list $input $output] {
   if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
     $iterm disconnect
   }
 }
