@@ -169,10 +169,11 @@ table of limits.
 The command is ``make em-check``. It reads build/signoff/dmap/ir and
 build/signoff/dmap/layout/final.odb.
 
-The sign-off run has not reached the ir check yet, so we developed the check
+The check was developed before a sign-off run first reached the ir check,
 on current files from our own ``analyze_power_grid`` run on the placed
-database, at the default activity (93 mW) and fed over all the block's pins. Every one of its
-449,330 segments was found. It failed as expected on copies of those files:
+database, at the default activity (93 mW) and fed over all the block's pins.
+Every one of its 449,330 segments was found. It failed as expected on copies
+of those files:
 
 =====================================  ==========================================
 change                                 result
@@ -224,17 +225,36 @@ timed path".
 What has been run
 -----------------
 
-``make signoff`` runs all four after the sign-off command. On the layout of
-run R6, from its sign-off run:
+``make signoff`` runs all four after the sign-off command, then the stage
+report, the floorplan rules, the routed utilization, the clone-list check
+(``make clone-check``), the hand-off SDC check (``make handoff-sdc-check``)
+and the metal-only change (``make metal-eco-check``). On the layout of run
+R8, from its sign-off run (runs/r8_second_layout.rst):
 
-==================  ====================================================  =================================
+==================  ====================================================  ==============================================
 check               input                                                 result
-==================  ====================================================  =================================
-scan shift          final netlist of the sign-off run                     pass, 8 chains, 2947 flops
+==================  ====================================================  ==============================================
+scan shift          final netlist of the sign-off run                     pass, 8 chains, 2947 flops, 146 clones and
+                                                                          28 spare flops off the chains
 four-state reset    RTL and final netlist of the sign-off run             pass
-electromigration    sign-off database and supply currents                 pass, worst 41.7 % (Metal1)
-update loop         sign-off database and slow-corner SPEF                pass, +0.309 ns and +0.272 ns
-==================  ====================================================  =================================
+electromigration    sign-off database and supply currents                 pass, worst 48.8 % (Metal1)
+update loop         sign-off database and slow-corner SPEF                pass, +0.512 ns and +0.567 ns
+clone list          sign-off database and the flow's clone list           pass, 45 registers, 146 clones, at most 16
+                                                                          loads on a copy
+hand-off SDCs       views, bare OpenSTA, sign-off report                  pass, 18 figures within 0.1 ps
+metal-only change   final database of the flow                            pass, a spare buf_4 into one net, 3 nets
+                                                                          routed again, 0 violations
+==================  ====================================================  ==============================================
+
+The scan shift check first failed on R8: the second cloning pass clones
+registers whose drivers were cloned in the first, so 35 clones took their
+data from a copy of their original's driver, and the check, which matched a
+clone to its original by the driver of its data pin, found them on no chain.
+It now takes a clone of the driver for the driver, and still fails on a
+clone whose data comes from another register (tried on a copy of the
+netlist). The metal-only check first stopped on the spares' dont_touch and
+then picked a spare's tie net; it now releases the spare it uses and leaves
+the spares' nets alone. Both then passed on R8.
 
 On run R3 the same four passed, the update loop at +0.349 and +0.002 ns,
 after the unloaded-driver rule above was added. Before any routed layout

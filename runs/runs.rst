@@ -115,3 +115,33 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router and KLayout deck)
      - 40,154
      - 567,680 cells, 745,444 SRAM
+   * - LR-4 router read-back trials on copies of R6
+     - flow dc86adb
+     - ECO round with an incremental route
+     - +0.228
+     - 0
+     - +0.037 fast
+     - 0
+     - 0 router, 269 nets routed again
+     - R6's and 97 changed
+     - 
+   * - R7 north clock
+     - flow dc86adb
+     - GDS, partial sign-off
+     - +0.117
+     - 0
+     - -0.044 fast (sign-off)
+     - 0
+     - 0 router
+     - 
+     - 
+   * - R8 second layout
+     - flow 3de02c4; sign-off PASS, recorded at 85afed4
+     - GDS, views, whole sign-off, own checks
+     - +0.228 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 40,020 with 504 spare and tie cells
+     - 568,192 cells, 745,444 SRAM
