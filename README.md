@@ -10,49 +10,50 @@ the decided point moves toward the received point within one cycle.
 
 ![routed layout](doc/dmap_layout.png)
 
-The picture is the routed design of run R6 (flow of commit ef6e7c9 on the
+The picture is the routed design of run R8 (flow of commit 3de02c4 on the
 RTL of commit c4d04b0), drawn by `make layout-picture`: six SRAMs in the west
-column, two under the notch, and the corridor between them.
+column, two under the notch, and the corridor between them, which carries the
+clock trunk from the north edge.
 
 ## Status
 
-The layout that main now builds is **not signed off yet**. It moves `clk` to
-the north edge, keeps every clock leaf on one side of the SRAMs, adds spare
-cells and a third mode, `capture`, and its run is in progress. Until it signs
-off, the signed-off design is the one below: commit e50d9b9, run R6.
-
-The design of commit e50d9b9 is **signed off**: `make signoff` on commit e50d9b9 gave
-`SIGNOFF PASS dmap: 30 passed; not applicable: frozen, rebuilt, levels,
-faults` for the layout of run R6 (flow of commit ef6e7c9, RTL of commit
-c4d04b0), both modes at the slow, typical and fast corners with extracted
-parasitics, and every check of the project's own passed in the same command.
-The figures below are from that run. A fresh clone of the same commit
-rebuilt every result with `make signoff` in 69 minutes, with the same
-databases file for file and the same `SIGNOFF PASS`
-(`runs/r6_eco_slow_drivers.rst`). The design is one flat level, so flat
-timing across a hierarchy does not apply.
+The design is **signed off**: the sign-off run on the layout of run R8 (flow
+of commit 3de02c4, RTL of commit c4d04b0) gave `SIGNOFF PASS dmap: 31 passed;
+not applicable: frozen, levels, record`, in modes `func`, `shift` and
+`capture` at the slow, typical and fast corners with extracted parasitics,
+with the locked limits and goals, and its figures are recorded in
+`runs/signoff.csv` (commit 85afed4). `signoff run --release` on the same build
+is in the release record. Two of the project's own checks first failed on
+R8 because of faults in the checks themselves, and passed once those were
+mended (`doc/signoff_checks.rst`). The figures below are from R8
+(`runs/r8_second_layout.rst`). The design is one flat level, so flat timing
+across a hierarchy does not apply.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 2 cycles a symbol | 2.000 | sign-off bench, run R6 |
-| latency, input register to LLR register | at most 24 cycles | 16 (17 as the bench counts from the port) | sign-off bench, run R6 |
-| setup at 136 MHz, slow corner | met | +0.235 ns | sign-off, run R6 |
-| hold, every corner | met | +0.022 ns (fast corner) | sign-off, run R6 |
-| clock-pin slew, port budgets, skew | within the limits | pass | sign-off, run R6 |
-| clock tree of `clk`, slow corner | SRAM clocks early against their channel | register clock pins from 2.382 to 3.310 ns (mean 2.799 ns), SRAM clocks 0.26 to 0.68 ns before the mean, 199 hold buffers | flow's final report, run R6 |
-| slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, run R6 |
-| power | | 58.78 mW | sign-off, run R6 |
-| static IR drop | 3 % per rail | pass | sign-off, run R6 |
-| DRC, LVS, antennas | clean | pass (DRC density not run by the deck) | sign-off, run R6 |
-| starting utilization of the L | 53 % | 53.27 % (53.11 % when the outline was derived) | `make utilization`, run R6 |
-| placed cells | about 31,000 | 40,154 at LANES = 8 with tree, repair and ECO cells (36,398 at the floorplan) | `make utilization-final`, run R6 |
-| stage window 3.68 to 7.35 ns | every stage | every stage within: 4.64 to 6.59 ns for s01 to s16, 7.06 ns on the SRAM write path | `make stages`, run R6 |
-| update and bypass in one cycle | met | read registers +0.309 ns, SRAM A_DIN +0.272 ns | `make update-loop`, run R6 |
-| scan shift through every chain | pass | 8 chains, 2947 flops, 141 clones | `make scan-shift`, run R6 |
-| no unknown control output after reset | pass | RTL and netlist pass | `make reset-xcheck`, run R6 |
-| electromigration | per the technology LEF | worst 41.7 % (Metal1) | `make em-check`, run R6 |
-| clone list, fanout above 16 | every datapath register | 42 registers cloned, listed with fanout and slack in build/views/dmap_clones.tsv | `make views`, run R6 |
-| mutants | | 29 of 30 and 19 of 20 on the default draw | sign-off, run R6 |
+| throughput | 2 cycles a symbol | 2.000 | sign-off bench, run R8 |
+| latency, input register to LLR register | at most 24 cycles | 16 (17 as the bench counts from the port) | sign-off bench, run R8 |
+| setup at 136 MHz, slow corner | met | +0.228 ns | sign-off, run R8 |
+| hold, every corner and mode | met | +0.062 ns (fast corner) | sign-off, run R8 |
+| modes | func, shift, capture | all three at every corner | sign-off, run R8 |
+| clock-pin slew, port budgets, skew | within the limits | pass (clock-pin slew 102 ps at the typical corner) | sign-off, run R8 |
+| clock tree of `clk`, slow corner | SRAM clocks early against their channel | register clock pins from 1.792 to 2.798 ns (mean 2.178 ns), SRAM input hold +0.069 ns, A_DIN setup +0.567 ns, 162 hold buffers | flow's final report, run R8 |
+| slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, run R8 |
+| power | | 58.98 mW (typical corner, workload) | sign-off, run R8 |
+| static IR drop | 3 % per rail | 0.161 % (VSS), 0.145 % (VDD) | sign-off, run R8 |
+| DRC, LVS, antennas | clean | pass (DRC density not run by the deck) | sign-off, run R8 |
+| die area | at most 2,843,000 um2 | 2,842,824 um2 | sign-off goals, run R8 |
+| starting utilization of the L | 53 % | 53.27 % (53.11 % when the outline was derived) | `make floorplan-check`, run R8 |
+| placed cells | about 31,000 | 40,020 at LANES = 8, 504 of them spare and tie cells | `make utilization-final`, run R8 |
+| stage window 3.68 to 7.35 ns | every stage | every stage within: 4.58 to 6.48 ns for s01 to s16, 6.77 ns on the SRAM write path | `make stages`, run R8 |
+| update and bypass in one cycle | met | read registers +0.512 ns, SRAM A_DIN +0.567 ns | `make update-loop`, run R8 |
+| scan shift through every chain | pass | 8 chains, 2947 flops, 146 clones, 28 spare flops off the chains | `make scan-shift`, run R8 |
+| no unknown control output after reset | pass | RTL and netlist pass | `make reset-xcheck`, run R8 |
+| electromigration | per the technology LEF | worst 48.8 % (Metal1) | `make em-check`, run R8 |
+| clone list, fanout above 16 | every datapath register | 45 registers, 146 clones, at most 16 loads a copy, in `views/dmap_clones.tsv` | `make clone-check`, run R8 |
+| hand-off SDCs | stand alone | sign-off slack within 0.1 ps in all 18 cases | `make handoff-sdc-check`, run R8 |
+| metal-only change | routes incrementally | a spare buffer into one net, 3 nets routed again, 0 violations | `make metal-eco-check`, run R8 |
+| mutants | | 29 of 30 and 19 of 20 on the default draw | sign-off, run R8 |
 
 ## RTL freeze
 
@@ -67,20 +68,20 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 
 ## Open
 
+- The `clk` register arrivals spread over 1.006 ns at the slow corner
+  (R6: 0.93 ns). 31 clock pins in P2's channel are reached round the end of
+  an SRAM from a branch buffer in P1's channel, where the tree builder had
+  balanced the straight distance; without them the spread is 0.76 ns. The
+  mean insertion fell from 2.80 to 2.18 ns (`runs/r8_second_layout.rst`).
 - Two mutants survive on the default draw (an apply-handshake term and a ring
   write decode); the reasons are in `doc/verification.rst`.
-- The detailed router of the installed OpenROAD cannot read its own routes
-  back on this block (`DRT-1010` and 334,000 phantom violations,
-  `runs/r4_eco_on_the_routed_design.rst`), so the ECO round routes the whole
-  design again, about 15 minutes.
 - Starting utilization is 53.27 % against the 53 % target, within our
   tolerance; see RTL freeze above.
-- The block has 40,154 placed cells against the plan's about 31,000: the
+- The block has 40,020 placed cells against the plan's about 31,000: the
   eight-lane RTL synthesizes to 36,398 cells at the floorplan, and the tree,
-  the repairs and the ECO add the rest (`runs/l1_lanes.rst`).
-- The clock tree's register arrivals spread over 0.93 ns at the slow corner,
-  most of it behind the buffers that feed registers beyond the SRAMs; the
-  clocks check passes, but the spread costs setup on paths launched there.
+  the repairs, the spares and the ECO add the rest (`runs/l1_lanes.rst`).
+- The ECO round still buffers about 24 drivers whose slew the global routes
+  underestimate (`runs/r8_second_layout.rst`).
 
 ## Layout of the repository
 
@@ -91,9 +92,9 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 | `model/` | the bit-exact reference model and the vector generator |
 | `constraints/` | SDC for modes `func`, `shift` and `capture` |
 | `flow/` | OpenROAD-flow-scripts design configuration and our Tcl hooks |
-| `scripts/` | own checks: utilization, floorplan rules, stage report, scan shift, reset, electromigration, update loop |
+| `scripts/` | own checks: utilization, floorplan rules, stage report, scan shift, reset, electromigration, update loop, clone list, hand-off SDCs, metal-only change |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, constraints, floorplan, verification, own checks, review table |
+| `doc/` | specification, interface, constraints, floorplan, verification, own checks, review table, integration note, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `views/` | the committed text views of the hand-off (LEF, Liberty, SDC, pins, chains, clones, spares, stages) and the MD5 of the others |
 | `tests/faults/` | the faults that the sign-off plants to show the project's tests failing |
