@@ -142,3 +142,44 @@ SRAM write  6.774   0.995  -0.639 -0.432  ``g_bank[0].u_bank.s09_bank_shift[0]``
 Every judged stage lies within the window of 3.676 to 7.352 ns. The longest
 is the SRAM write path at 6.774 ns, which the SRAM's negative setup time on
 A_DIN allows. Of the register stages s10 is the longest, at 6.477 ns.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 3de02c4 ended the sign-off
+command with::
+
+  SIGNOFF PASS dmap: 31 passed; not applicable: frozen, levels, record
+
+and its figures went into runs/signoff.csv. Setup is +0.228 ns at the slow
+corner in func and hold +0.062 ns at the fast corner in every mode; capture
+and shift have 13.8 ns of setup slack at the slow corner. Power is 58.98 mW
+at the typical corner on the workload, the static drop 0.161 % on VSS and
+0.145 % on VDD, the register clock pins see at most 102 ps of slew at the
+typical corner, and the clock arrival at the port registers lies within
+0.20 ns of the mean. DRC, LVS, antennas and routing are clean with the spare
+cells in, and equivalence and the gate-level runs pass.
+
+Of the project's own checks in the same command, the four-state reset,
+electromigration (worst 48.8 % of the Metal1 limit), update loop (+0.512 ns
+into the read registers, +0.567 ns into A_DIN), stage report, floorplan
+rules, utilization (57.06 % routed), clone list and hand-off SDCs passed.
+Two failed on faults of their own, and passed on R8 once mended
+(doc/signoff_checks.rst):
+
+- scan shift, ``35 problems: scan flop ...s09_bank_shift[0]$_DFF_P__clone3 is
+  on no chain``, because the second cloning pass gives a clone the data of a
+  copy of its original's driver;
+- the metal-only change, ``ODB-0370 Attempt to disconnect term A of
+  dont_touch instance spare_0_11_buf_4``, and after that fix a pick of a
+  spare's tie net. It then passed: ``spare_0_11_buf_4 into
+  g_bank\[5\].u_bank.u_sram.write_data\[6\], 3 of 40327 nets routed again, 0
+  violations, every other wire unchanged``.
+
+``make release`` (``signoff run --release``) on the same build at commit
+85afed4 then gave::
+
+  SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels
+
+with the twelve faults, the release ones included, each failing its check,
+and every recorded figure within 2 %.
