@@ -7,16 +7,15 @@ floorplan. Each row below is a fault that a case showed, with the fix now in
 the specification and the test or run that covers it. The results of those
 runs are recorded in runs/.
 
-Every bench run named below passes at commit 9d831a0, bit-exact against the
+Every bench run named below passes on the frozen RTL, bit-exact against the
 reference model. The rows covered by the stage report, hold, global-route
-overflow and sign-off timing in mode ``shift`` were read on run R6, the
-signed-off layout of the 8-lane design (runs/r6_eco_slow_drivers.rst):
-every stage lies within the window (4.64 to 6.59 ns, the SRAM write path
-7.06 ns); hold is met at both corners (+0.022 ns at the fast corner) with
-199 hold buffers and the SRAM clocks 0.26 to 0.68 ns ahead of the mean
-register arrival at the slow corner; global routing had no overflow; and the
-sign-off command timed both modes, ``shift`` included, with every check
-passing.
+overflow and sign-off timing in the test modes were read on run R8, the
+signed-off layout of the 8-lane design (runs/r8_second_layout.rst): every
+stage lies within the window (4.58 to 6.48 ns, the SRAM write path
+6.77 ns); hold is met at every corner (+0.062 ns at the fast corner) with
+162 hold buffers, the SRAM inputs keeping at least 0.069 ns of hold slack
+with their clocks 0.3 ns early; global routing had no overflow; and the
+sign-off command timed func, shift and capture, with every check passing.
 
 Pipeline and area
 -----------------
