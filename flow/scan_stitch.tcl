@@ -3,28 +3,7 @@ set block [ord::get_db_block]
 # CLOCK DOMAINS
 # A scan flop belongs to the port that its clock traces back to, through
 # clock gates and buffers.
-proc clock_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match sg13g2_slgcp* $master_name] || [string match sg13g2_lgcp* $master_name]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master_name]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_source.tcl]
 
 proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]

@@ -69,28 +69,7 @@ foreach blockage [$block getBlockages] {
 
 # RING NODE
 # The box around the ring_clk registers, at the foot of the corridor.
-proc clock_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_s?lgcp} $master_name]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master_name]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_source.tcl]
 set ring_box {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {

@@ -21,7 +21,7 @@ FLOW_TOOLS = $(eval FLOW_TOOLS := $(shell { openroad -version; yosys -V; } 2>&1 
 
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) constraints/dmap_func.sdc flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl layer_rc.tcl)
-GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clone.tcl tie_share.tcl scan_control_tree.tcl spares.tcl port_buffers.tcl)
+GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clock_source.tcl clone.tcl tie_share.tcl scan_control_tree.tcl spares.tcl port_buffers.tcl)
 PLACE_INPUTS     = flow/detail_place_post.tcl
 CTS_INPUTS       = flow/config_route.mk constraints/dmap_capture.sdc $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl capture_hold.tcl)
 GRT_INPUTS       = constraints/dmap_capture.sdc $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl slow_drivers.tcl capture_hold.tcl)

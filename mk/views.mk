@@ -8,7 +8,7 @@ VIEWS_OPENROAD = openroad -no_init -exit -threads 1
 
 VIEWS_INPUTS = flow/views_liberty.tcl flow/views_lef.tcl scripts/stage_report.tcl \
                $(addprefix constraints/,dmap_func.sdc dmap_shift.sdc dmap_capture.sdc) \
-               $(addprefix flow/,views_pins.tcl views_scan_chains.tcl views_spares.tcl views_sdc.tcl views_netlist.tcl)
+               $(addprefix flow/,views_pins.tcl views_scan_chains.tcl views_spares.tcl views_sdc.tcl views_netlist.tcl clock_source.tcl)
 VIEWS_KEY    = $(eval VIEWS_KEY := $(shell { echo $(FINAL_KEY); cat $(VIEWS_INPUTS); } | sha256sum | cut -c1-16))$(VIEWS_KEY)
 
 # Text views, committed.

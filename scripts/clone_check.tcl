@@ -56,28 +56,7 @@ proc load_count {net} {
   return $count
 }
 
-proc clock_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_s?lgcp} $master_name]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master_name]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-}
+source [file join [file dirname [info script]] .. flow clock_source.tcl]
 
 proc copy_loads {inst} {
   set net [[$inst findITerm Q] getNet]

@@ -317,28 +317,7 @@ result supply_layers [expr {$top_metal2 == 0 && $supply_pins eq "TopMetal1"}] \
 # SCAN CHAINS
 # Follow each chain from scan_in to scan_out through buffers, from Q to the
 # next SCD. A clone shares the scan input of its original and ends no chain.
-proc clock_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_s?lgcp} $master_name]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master_name]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-}
+source [file join [file dirname [info script]] .. flow clock_source.tcl]
 
 proc reached {net} {
   set pins {}
