@@ -18,7 +18,7 @@ VIEW_TEXT = dmap.lef $(VIEW_CORNERS:%=dmap_%.lib) dmap_test_slow.lib dmap_test_f
 VIEW_BINARY = dmap.gds dmap.v $(VIEW_CORNERS:%=dmap_%.spef)
 VIEWS_BUILD ?= checkout $(shell git describe --always --dirty 2>/dev/null || echo unknown), flow key final.$(FINAL_KEY)
 
-.PHONY: views views-commit clone-check handoff-sdc-check
+.PHONY: views views-commit views-manifest-check clone-check handoff-sdc-check
 
 # TIMING VIEWS
 # Liberty of each corner for func, and for the test modes with scan_en and scan_mode free, each corner in a
@@ -88,9 +88,9 @@ views-commit: views
 	if [ -n "$$missing" ]; then echo "views-commit: FAIL missing in $(VIEWS): $$missing"; exit 1; fi
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(VIEW_TEXT)) views/
-	{ echo "# MD5 of the uncommitted views in $(VIEWS), $(VIEWS_BUILD)"; \
-	  echo "# Check with: cd $(VIEWS) && md5sum -c ../../views/MANIFEST.md5"; \
-	  cd $(VIEWS) && md5sum $(VIEW_BINARY); } > views/MANIFEST.md5
+	{ echo "# MD5 of the uncommitted views in $(VIEWS), $(VIEWS_BUILD)."; \
+	  echo "# The write dates of the GDS (BGNLIB, BGNSTR) and of each SPEF (*DATE) are masked: make views-manifest-check"; \
+	  python3 scripts/view_digest.py $(VIEWS) $(VIEW_BINARY); } > views/MANIFEST.md5
 	@ls -l views
 
 # CLONE LIST
@@ -113,3 +113,8 @@ handoff-sdc-check:
 	@mkdir -p $(CHECKS_WORK)/handoff
 	HANDOFF_VIEWS=$(VIEWS) HANDOFF_REPORT=$(HANDOFF_REPORT) sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl \
 	  2>&1 | tee $(CHECKS_WORK)/handoff/handoff_sdc_check.log; exit $${PIPESTATUS[0]}
+
+# MANIFEST
+# The GDS, netlist and SPEF just built against the sums in views/MANIFEST.md5, with their write dates masked.
+views-manifest-check:
+	python3 scripts/view_digest.py $(VIEWS) --check views/MANIFEST.md5
