@@ -145,3 +145,13 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router and KLayout deck)
      - 40,020 with 504 spare and tie cells
      - 568,192 cells, 745,444 SRAM
+   * - Release 1.0 rebuild
+     - d515ab2, clean clone
+     - every result by ``make signoff``, SIGNOFF PASS, lock applied
+     - +0.228 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 40,020 with 504 spare and tie cells
+     - 568,192 cells, 745,444 SRAM

@@ -17,17 +17,17 @@ clock trunk from the north edge.
 
 ## Status
 
-The design is **signed off**: the sign-off run on the layout of run R8 (flow
-of commit 3de02c4, RTL of commit c4d04b0) gave `SIGNOFF PASS dmap: 31 passed;
-not applicable: frozen, levels, record`, in modes `func`, `shift` and
-`capture` at the slow, typical and fast corners with extracted parasitics,
-with the locked limits and goals, and its figures are recorded in
-`runs/signoff.csv` (commit 85afed4). `signoff run --release` on the same build
-is in the release record. Two of the project's own checks first failed on
-R8 because of faults in the checks themselves, and passed once those were
-mended (`doc/signoff_checks.rst`). The figures below are from R8
-(`runs/r8_second_layout.rst`). The design is one flat level, so flat timing
-across a hierarchy does not apply.
+The design is **signed off** and released as 1.0 (below). The sign-off run
+on the layout of run R8 (flow of commit 3de02c4, RTL of commit c4d04b0) gave
+`SIGNOFF PASS dmap: 31 passed; not applicable: frozen, levels, record`, in
+modes `func`, `shift` and `capture` at the slow, typical and fast corners
+with extracted parasitics, with the locked limits and goals, and its figures
+are recorded in `runs/signoff.csv`. `signoff run --release` on that build
+gave `SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels`, and a
+clean clone of commit d515ab2 rebuilt every result with one `make signoff`,
+the same verdict and every own check passing (`runs/release_1_0.rst`). The
+figures below are from R8 (`runs/r8_second_layout.rst`). The design is one
+flat level, so flat timing across a hierarchy does not apply.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -54,6 +54,26 @@ across a hierarchy does not apply.
 | hand-off SDCs | stand alone | sign-off slack within 0.1 ps in all 18 cases | `make handoff-sdc-check`, run R8 |
 | metal-only change | routes incrementally | a spare buffer into one net, 3 nets routed again, 0 violations | `make metal-eco-check`, run R8 |
 | mutants | | 29 of 30 and 19 of 20 on the default draw | sign-off, run R8 |
+
+## Release 1.0
+
+Release 1.0 is the layout of run R8 as commit d515ab2 builds it; later
+commits change only documents and the view manifest. It contains the RTL and
+testbench, the constraints of the three modes, the flow with its ECO round
+and own checks, the sign-off configuration, the hand-off text views in
+`views/` (LEF, Liberty for func at three corners and for the test modes, a
+stand-alone SDC for each mode and corner, pin table, scan chains, clone list,
+spare list, stage report) with the sums of the GDS, netlist and SPEF that
+`make views` builds, the integration note (`doc/integration.rst`) and the
+run records. `doc/release_notes.rst` lists its figures and limitations.
+
+- Closed: sign-off in all three modes at every corner with the goals, the
+  release run with nothing open and every fault caught, the rebuild from a
+  clean clone with the same databases and figures, the clock entered from
+  the north edge with a straight trunk (mean insertion 2.18 ns at the slow
+  corner against 2.80 ns), capture timing, incremental routing of ECOs and
+  of a metal-only change, and 392 spare cells.
+- Open: see below.
 
 ## RTL freeze
 
