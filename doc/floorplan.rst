@@ -558,15 +558,24 @@ file                      contents
 ``dmap.gds``              the final layout, SRAMs included
 ``dmap.lef``              abstract with the L outline as obstruction on Metal1 to
                           TopMetal1, nothing on TopMetal2 and nothing over the notch
-``dmap_slow.lib``         timing model at the slow corner, and likewise ``_fast``
-                          and ``_typ``
-``dmap.v``                final netlist without fill cells
+``dmap_slow.lib``         timing model at the slow corner for func, likewise
+                          ``_fast`` and ``_typ``, and ``dmap_test_slow.lib`` and
+                          ``dmap_test_fast.lib`` with ``scan_en`` and ``scan_mode``
+                          free
+``dmap.v``                final netlist without fill cells, antenna diodes kept
 ``dmap_slow.spef``        parasitics at each corner, likewise ``_fast`` and ``_typ``
-``dmap_func.sdc``         constraints of each mode, as in constraints/
-``dmap_shift.sdc``
+``dmap_func_slow.sdc``    a stand-alone SDC for each mode (func, shift, capture) and
+                          corner (doc/constraints.rst, Hand-off SDCs)
+``dmap_pins.tsv``         every pin with its edge, layer and place
+``dmap_scan_chains.txt``  each chain's clock, ports, length, order and clones
 ``dmap_clones.tsv``       the clone list: each cloned register with its fanout and
                           slack before and after, from placed timing
+``dmap_spares.tsv``       every spare cell with its cell, place and region
+``dmap_stages.rst``       the stage report of the final database
 ========================  ==========================================================
+
+``make views-commit`` copies the text views into views/ with the sums of the
+others (views/README.rst names the generator of each).
 
 The kit's extraction rules are nominal. The slow and fast SPEF carry the 12 %
 spread of the kit's other rule sets in their capacitance unit, as the

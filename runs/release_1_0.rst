@@ -68,3 +68,6 @@ CI
 
 ``.ci/run`` in a clean clone of commit d515ab2 with an empty HOME passed in
 255 s: ``ci: 4 passed, 0 failed``.
+
+The same run at commit 312c10b, which adds only documents and the manifest,
+passed in 259 s.
