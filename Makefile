@@ -11,7 +11,7 @@ EARLY_DB := build/flow/results/ihp-sg13g2/dmap/base/3_3_place_gp.odb
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test signoff signoff-ci signoff-early release
+.PHONY: help test signoff signoff-dmap signoff-eco1 signoff-ci signoff-ci-eco1 signoff-early release
 
 help:
 	@echo "make test          CI: lock, design, bench, mutants; flow through global placement; early sign-off; floorplan rules"
@@ -26,8 +26,10 @@ help:
 	@echo "make clone-check   every clk register over 16 loads on the final layout is cloned and listed"
 	@echo "make views         hand-off views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, stage report, lists"
 	@echo "make views-commit  copy the text views into views/ with the MD5 manifest of the others"
-	@echo "make signoff       every result from the RTL: flow to GDS, views, signoff run, own checks, stage report"
-	@echo "make release       signoff run --release on that build: nothing open, release faults included"
+	@echo "make signoff       both levels from the RTL: release 1.0 (dmap) and its metal-only change, release 1.1 (dmap_eco1)"
+	@echo "make signoff-dmap  release 1.0: flow to GDS, views, signoff run, own checks, stage report"
+	@echo "make signoff-eco1  release 1.1: the change on the 1.0 database, its views, signoff run and own checks"
+	@echo "make release       signoff run --release on both levels: nothing open, release faults included"
 
 # FUNCTION
 signoff-ci:
@@ -54,7 +56,14 @@ SIGNOFF_FLAGS ?=
 # has them to damage.
 EM_KEPT := build/checks/em/currents
 
-signoff: views
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-dmap || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "make signoff: both levels, every part passed"; else echo "make signoff: FAIL, see above"; fi; \
+	exit $$failed
+
+signoff-dmap: views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
 	mkdir -p $(EM_KEPT) && cp $(SIGNOFF_OUT)/ir/*.current.csv $(EM_KEPT)/ || failed=1; \
@@ -65,14 +74,17 @@ signoff: views
 	$(MAKE) --no-print-directory clone-check CLONE_DB=$(SIGNOFF_OUT)/layout/final.odb || failed=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || failed=1; \
 	$(MAKE) --no-print-directory metal-eco-check || failed=1; \
-	if [ $$failed -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: FAIL, see above"; fi; \
+	if [ $$failed -eq 0 ]; then echo "make signoff-dmap: every part passed"; else echo "make signoff-dmap: FAIL, see above"; fi; \
 	exit $$failed
 
 # RELEASE
 # The release bars on the build that make signoff left: nothing may be open,
 # and the faults marked for the release run on copies of that build.
 release:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release || failed=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 || failed=1; \
+	exit $$failed
 
 # CI
-test: signoff-ci flow-ci signoff-early floorplan-check
+test: signoff-ci signoff-ci-eco1 flow-ci signoff-early floorplan-check

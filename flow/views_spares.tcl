@@ -128,7 +128,14 @@ set spares [lmap name [lsort -dictionary $names] {$block findInst $name}]
 set out [open $::env(VIEW_OUT) w]
 puts $out "# Spare cells of [$block getName], written by flow/views_spares.tcl from [file tail $::env(VIEW_DB)]."
 puts $out "# Location is the placed origin (lower left) in um, region as in the floorplan note."
-puts $out "instance\tmaster\tx_um\ty_um\torientation\tregion"
+set mark_used [expr {[info exists ::env(VIEW_SPARES_USED)] && $::env(VIEW_SPARES_USED) eq "1"}]
+if {$mark_used} {
+  puts $out "# A used spare names the net that it drives, a free one has '-'."
+  puts $out "instance\tmaster\tx_um\ty_um\torientation\tregion\tdrives"
+} else {
+  puts $out "instance\tmaster\tx_um\ty_um\torientation\tregion"
+}
+set used 0
 set unplaced {}
 set counts [dict create]
 foreach inst $spares {
@@ -138,11 +145,22 @@ foreach inst $spares {
   lassign [$inst getLocation] x y
   set where [region $inst]
   dict incr counts $where
-  puts $out [join [list [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $where] \t]
+  set row [list [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $where]
+  if {$mark_used} {
+    set drives -
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        set drives [[$iterm getNet] getName]
+        incr used
+      }
+    }
+    lappend row $drives
+  }
+  puts $out [join $row \t]
 }
 close $out
 
-puts "views: [llength $spares] spare cells[join [lmap {where count} $counts {string cat ", $count in $where"}] {}]"
+puts "views: [llength $spares] spare cells[expr {$mark_used ? ", $used used" : ""}][join [lmap {where count} $counts {string cat ", $count in $where"}] {}]"
 if {[llength $spares] == 0} {
   puts "views: FAIL no spare cell (instance spare_*) in [file tail $::env(VIEW_DB)]"
   file delete $::env(VIEW_OUT)

@@ -131,9 +131,12 @@ flow-ci: global-place
 	CI_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CI_SDC=constraints/dmap_func.sdc \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 
+FPC_PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
+FPC_REPORT    ?= $(FLOW_REPORTS)/floorplan_check.txt
+
 floorplan-check: place
-	FPC_PLACED_DB=$(FLOW_RESULTS)/3_place.odb FPC_FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb \
-	  FPC_CONFIG=flow/config.mk FPC_REPORT=$(FLOW_REPORTS)/floorplan_check.txt \
+	FPC_PLACED_DB=$(FPC_PLACED_DB) FPC_FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	  FPC_CONFIG=flow/config.mk FPC_REPORT=$(FPC_REPORT) \
 	  $(FLOW_OPENROAD) scripts/floorplan_check.tcl
 
 utilization: floorplan
@@ -141,8 +144,11 @@ utilization: floorplan
 	  UTIL_REPORT=$(FLOW_REPORTS)/utilization_floorplan.txt $(FLOW_OPENROAD) scripts/utilization.tcl
 
 # The routed L, with the tree, the repairs and the ECO's cells.
+UTIL_FINAL_DB     ?= $(FLOW_RESULTS)/6_final.odb
+UTIL_FINAL_REPORT ?= $(FLOW_REPORTS)/utilization_final.txt
+
 utilization-final: final
-	UTIL_DB=$(FLOW_RESULTS)/6_final.odb UTIL_REPORT=$(FLOW_REPORTS)/utilization_final.txt \
+	UTIL_DB=$(UTIL_FINAL_DB) UTIL_REPORT=$(UTIL_FINAL_REPORT) \
 	  $(FLOW_OPENROAD) scripts/utilization.tcl
 
 # PICTURES

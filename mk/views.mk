@@ -16,9 +16,10 @@ VIEW_TEXT = dmap.lef $(VIEW_CORNERS:%=dmap_%.lib) dmap_test_slow.lib dmap_test_f
             $(foreach mode,func shift capture,$(VIEW_CORNERS:%=dmap_$(mode)_%.sdc)) \
             dmap_pins.tsv dmap_scan_chains.txt dmap_clones.tsv dmap_spares.tsv dmap_stages.rst
 VIEW_BINARY = dmap.gds dmap.v $(VIEW_CORNERS:%=dmap_%.spef)
+VIEW_SPARES_USED ?= 0
 VIEWS_BUILD ?= checkout $(shell git describe --always --dirty 2>/dev/null || echo unknown), flow key final.$(FINAL_KEY)
 
-.PHONY: views views-commit views-manifest-check clone-check handoff-sdc-check
+.PHONY: views views-build views-commit views-commit-only views-manifest-check clone-check handoff-sdc-check
 
 # TIMING VIEWS
 # Liberty of each corner for func, and for the test modes with scan_en and scan_mode free, each corner in a
@@ -48,6 +49,12 @@ views: $(FLOW_STAMPS)/views.$(VIEWS_KEY)
 
 $(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 	@rm -f $(FLOW_STAMPS)/views.*
+	$(MAKE) --no-print-directory views-build
+	@touch $@
+
+# The views of the database in FLOW_RESULTS, for release 1.0 as above and for later releases with their own
+# results, reports, views folder and flow variant.
+views-build:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 
 # LAYOUT, NETLIST, PARASITICS
@@ -75,23 +82,27 @@ $(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
 # SPARE CELLS
 # Last, because a layout without spare cells is no hand-off: the step fails, and every other view is there
 # to read.
-	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_OUT=$(VIEWS)/dmap_spares.tsv $(VIEWS_OPENROAD) flow/views_spares.tcl
-
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_OUT=$(VIEWS)/dmap_spares.tsv VIEW_SPARES_USED=$(VIEW_SPARES_USED) \
+	  $(VIEWS_OPENROAD) flow/views_spares.tcl
 	@ls -l $(VIEWS)
-	@touch $@
 
 # COMMITTED VIEWS
 # Copies the text views of build/views into views/ and records the sums of the others with the build they came
 # from. Every text view must be there.
+VIEWS_COMMITTED ?= views
+
 views-commit: views
+	$(MAKE) --no-print-directory views-commit-only
+
+views-commit-only:
 	@missing=$$(for view in $(VIEW_TEXT) $(VIEW_BINARY); do test -f $(VIEWS)/$$view || echo $$view; done); \
 	if [ -n "$$missing" ]; then echo "views-commit: FAIL missing in $(VIEWS): $$missing"; exit 1; fi
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEW_TEXT)) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(VIEW_TEXT)) $(VIEWS_COMMITTED)/
 	{ echo "# MD5 of the uncommitted views in $(VIEWS), $(VIEWS_BUILD)."; \
 	  echo "# The write dates of the GDS (BGNLIB, BGNSTR) and of each SPEF (*DATE) are masked: make views-manifest-check"; \
-	  python3 scripts/view_digest.py $(VIEWS) $(VIEW_BINARY); } > views/MANIFEST.md5
-	@ls -l views
+	  python3 scripts/view_digest.py $(VIEWS) $(VIEW_BINARY); } > $(VIEWS_COMMITTED)/MANIFEST.md5
+	@ls -l $(VIEWS_COMMITTED)
 
 # CLONE LIST
 # Every clk datapath register above 16 loads on the final database is cloned and listed, and every row of the
@@ -117,4 +128,4 @@ handoff-sdc-check:
 # MANIFEST
 # The GDS, netlist and SPEF just built against the sums in views/MANIFEST.md5, with their write dates masked.
 views-manifest-check:
-	python3 scripts/view_digest.py $(VIEWS) --check views/MANIFEST.md5
+	python3 scripts/view_digest.py $(VIEWS) --check $(VIEWS_COMMITTED)/MANIFEST.md5
