@@ -194,6 +194,54 @@ return to idle before the ring leaves reset.
   later beats are dropped and counted until the core is configured and
   filled.
 
+Learning freeze (release 1.1)
+-----------------------------
+
+Release 1.1 changes SHIFT only, and every other part of this document holds
+for both releases. SHIFT takes effect through an apply like every setting,
+and a symbol looked up while the core holds SHIFT 0 is frozen: its update is
+neither written nor bypassed.
+
+=======  =====  ====  =======  ================================================
+address  name   acc   reset    function in release 1.1
+=======  =====  ====  =======  ================================================
+0x03     SHIFT  RW    4        bits 2:0, 0 freezes learning, a write of 1
+                               stores 2, the read-back returns what is stored
+=======  =====  ====  =======  ================================================
+
+==============================  =======  ======================================
+case                            release  outcome
+==============================  =======  ======================================
+SHIFT written with 0            1.0      stores 2
+SHIFT written with 0            1.1      stores 0
+SHIFT written with 1            both     stores 2
+lookup of an entry after a      1.1      no write-back and no bypass, so the
+frozen symbol of that entry              lookup reads the entry as it stands
+apply from SHIFT 0 to another   1.1      each symbol takes the old or the new
+value, or back, in mid-burst             value; a symbol is frozen exactly when
+                                         its own value is 0, and every lookup
+                                         sees the writes of all earlier
+                                         symbols that were not frozen
+apply in a gap, last symbol     1.1      the held symbol takes the new SHIFT:
+held                                     frozen after an apply to 0, written
+                                         after an apply from 0
+init request while frozen       1.1      as in 1.0: the flush, the drops, the
+                                         cancelled write-back and the fill
+fill while frozen, after an     1.1      every fill write lands
+init request or a core reset
+``rst_n`` alone while frozen    1.1      as in 1.0; the re-apply takes SHIFT
+                                         0 from the ring, so the core is
+                                         frozen again on a freshly filled
+                                         table
+``ring_rst_n`` alone while      1.1      SHIFT reads 4, and the core stays
+frozen                                   frozen on its last applied settings
+                                         until the next apply
+table read-back while frozen    1.1      the entry as it stands; a frozen
+                                         symbol still takes its write cycle,
+                                         so under full-rate traffic the read
+                                         waits for a gap as in 1.0
+==============================  =======  ======================================
+
 Test mode
 ---------
 

@@ -181,6 +181,37 @@ The held symbol keeps the old threshold, because it is already sliced, and
 takes the new shift and scale. In mid-burst each symbol takes either the old
 or the new value of each setting.
 
+Learning freeze (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lets software hold the learned table through a known
+disturbance, such as a deep fade or a gain step, and resume without an init.
+It is a metal-only change of the release 1.0 layout and adds no register or
+port. SHIFT takes one more value:
+
+=======  ===========  =======================================
+release  SHIFT        a write to SHIFT of
+=======  ===========  =======================================
+1.0      2 to 7       0 or 1 stores 2
+1.1      0, 2 to 7    0 stores 0, 1 stores 2
+=======  ===========  =======================================
+
+A symbol looked up with SHIFT 0 is frozen. Its update is neither written to
+the table nor bypassed into the next lookup, so every lookup reads the table
+as it stands. Its LLRs, the counters, the fill and the table read-back are
+the same as in release 1.0, and a fill's writes are never gated.
+
+Freeze is decided per symbol by the SHIFT that the symbol's own update uses,
+which is the bank copy loaded at its lookup (edge 2k+1 of the update loop).
+The write and the bypass of a symbol are frozen together, so the next lookup
+sees in its bypass exactly what the table holds. This also holds when an
+apply moves SHIFT between 0 and another value in mid-burst, where each
+symbol takes the old or the new value as for every setting. The freeze term
+gates only the bank's write request and its bypass selects, never the update
+datapath, so the update loop keeps its single-cycle path. The outcome of
+each request that meets a frozen symbol is given in the interface
+specification (Learning freeze).
+
 Pipeline
 --------
 

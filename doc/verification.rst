@@ -405,6 +405,129 @@ fault                       run                             first miss
                                                             an init request
 ==========================  ==============================  ===================
 
+Release 1.1
+-----------
+
+The model, the generator and the testbench of release 1.1 are the ones above
+with ``eco/model.patch`` and ``eco/tb.patch`` applied. ``make eco1-sources``
+copies ``rtl``, ``model`` and ``tb`` to ``build/eco1/src``, applies the RTL
+patch and these two, and lets the copied generator write the vectors into
+``build/eco1/src/cases``. Level ``dmap_eco1`` runs the copied bench on the
+patched RTL. The model stores 0 for a write of 0 to SHIFT and leaves the
+table alone for every symbol looked up with SHIFT 0. Since the model updates
+the table at the lookup, this freezes the write and the bypass together. Of
+the vectors of 1.0 only the ``ring`` script changes, where a write of 0 to
+SHIFT now reads back 0.
+
+Sign-off takes at most twelve bench runs, so ``+test`` of the 1.1 bench takes
+a comma-separated list, run in order. Each run of a list starts from its own
+power-on with the seed of the entry plus its place in the list, so the pairs
+of short 1.0 runs keep their seeds of 1.0. The watchdog adds up the limits of
+the runs in the list. The twelve entries of ``eco/design_eco1.json`` pair
+``irregular`` with ``same_context``, ``core_reset`` with ``ring_reset``,
+``both_resets`` with ``snapshot_reset``, ``settings`` with ``extremes``,
+``fill`` with ``ring`` and ``freeze_read`` with ``freeze_shift``. Every other
+run has an entry of its own.
+
+Each new run ends with all 4096 entries read through TABLE_READ and compared
+with the model, which gives the nominal word of each point and every entry
+that holds another word. A whole read-back takes about 2 s of Verilator time.
+The bursts use symbols of one label placed 20 % outside the ideal point, so
+every update moves the centroid and shows in the LLRs of the next lookups.
+
+==================  ===========================================================
+run                 what it checks
+==================  ===========================================================
+``freeze_burst``    Two bursts of 40 back-to-back symbols, each on one context
+                    and one decided point. In the first, SHIFT goes from 4 to
+                    0 in mid-burst, and in the second, on another context,
+                    from 0 to 4. The beats and the entries that the burst
+                    moves, read back after it, must match one single switch
+                    from symbol 2 to 35, and the decided entries are read
+                    before the bursts as well.
+``freeze_gap``      Three bursts of 24 back-to-back symbols on one context,
+                    with an apply from 4 to 0 and one from 0 to 4 in the gaps
+                    while the last symbol is held. The decided entry is read
+                    in every gap. It must not move over the frozen burst, so
+                    the held symbol was frozen, and must move after the last
+                    burst, so the held symbol wrote its update.
+``freeze_init``     Traffic moves the table, SHIFT 0 is applied and eight
+                    moved entries must stay as they are under more traffic.
+                    An init request with a symbol held, and then a fill with
+                    other magnitudes, must bring them to their nominal points
+                    while frozen. Last, an init request in mid-burst while
+                    frozen, with the restart checked as in ``fill``.
+``freeze_reset``    While frozen, a ring reset in mid-traffic and one in a
+                    gap: SHIFT reads 4, and beats and entries stay frozen
+                    until the next apply brings SHIFT 4 into use. Then SHIFT
+                    0 again and a core reset in mid-traffic, with the restart
+                    checked as in ``core_reset``. SHIFT must still read 0 and
+                    the whole table must hold the nominal points, because
+                    the fill landed and the traffic after it was frozen.
+``freeze_read``     A table read of the entry that a frozen burst of 200
+                    symbols at full rate looks up. STATUS must show it busy
+                    three times during the burst, and it must return the
+                    entry as it stands. Then reads of entries that frozen
+                    traffic with gaps is looking up.
+``freeze_shift``    SHIFT reads 4 after power-on, and writes of 0 to 7, 0xF8,
+                    0xF9 and 0xFF read back what the model stores. Then 0, 1,
+                    2, 3, 0, 4, 5, 6, 7, 0 and 4 are applied in turn, each
+                    with a burst of eight symbols on one context and its
+                    entry read back. A ring reset brings SHIFT back to 4.
+==================  ===========================================================
+
+``signoff run signoff/dmap_eco1.toml --only design,bench`` passes all twelve
+entries on the patched RTL, with ``cycles_per_symbol`` 2.000 and
+``latency_cycles`` 17. The entries take 14.1 s of simulation together, 11.9 s
+of it in the new runs, and ``make bench`` still passes all thirteen runs of
+1.0 on the RTL of 1.0. Both mid-burst applies of ``freeze_burst`` landed at
+symbol 16.
+
+``signoff run --only coverage,mutants`` on level ``dmap_eco1`` gives 100 % of
+lines (545) and of branches (199). The mutants, once for each draw:
+
+=====================  =========  =========  =========  ===========
+figure                 default    seed 2     seed 3     bar
+=====================  =========  =========  =========  ===========
+mutants, all           29 of 30   28 of 30   29 of 30   26 of 30
+mutants, control       19 of 20   19 of 20   20 of 20   14 of 20
+=====================  =========  =========  =========  ===========
+
+Nine mutants of the three draws fall in the freeze terms of the patched bank,
+and all are caught. Seven of them break the write or the bypass at every
+SHIFT and fail ``workload``, and the two that never freeze fail
+``freeze_reset``. The six survivors are those of release 1.0, in logic that
+the change leaves alone, for the reasons given under Surviving mutants. Bit
+22 of the beat counter again needs ``beat_counter``.
+
+Level ``dmap_eco1`` plants two faults from ``tests/faults/eco1``, each on top
+of the patched copy in ``build/eco1/src``:
+
+=========================  ===============================  ===================
+fault                      damage                           failing runs
+=========================  ===============================  ===================
+``freeze_blocks_fill``     the freeze term also gates the   eleven of the
+                           fill's writes                    twelve entries
+``freeze_keeps_bypass``    a frozen symbol still bypasses   the five entries
+                           its update into the next lookup  with freeze runs
+=========================  ===============================  ===================
+
+Verilator starts the bank copies of SHIFT at 0, so ``freeze_blocks_fill``
+already loses the fill after power-on, and ``workload`` fails with ``LLR beat
+1 is 000000, the model gives 2797ca``. From a random start
+(``+verilator+rand+reset+2``, seed 4) the first fill lands, and
+``freeze_init`` fails where it is aimed, on an entry read after the init
+request while frozen: ``table entry 20 point 0 reads 0470918e, the model
+gives 046b51ad``. ``freeze_keeps_bypass`` passes every run of 1.0, and
+``freeze_burst`` fails with ``the freeze_burst_stop burst matches no single
+switch of SHIFT``.
+
+The new checks of the bench were each seen to fail on a bad input: a nominal
+word and an entry of ``freeze_gap.table.hex`` with one bit changed
+(``table entry 00 point 3 reads 0b94ee53, the model gives 0b94ee52``), and an
+unknown run in a list (``+test=workload,bogus``), which fails after
+``workload`` has passed.
+
 Running
 -------
 
