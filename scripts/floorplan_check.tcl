@@ -315,8 +315,9 @@ result supply_layers [expr {$top_metal2 == 0 && $supply_pins eq "TopMetal1"}] \
   "TopMetal2 shapes: $top_metal2, supply pins on: $supply_pins"
 
 # SCAN CHAINS
-# Follow each chain from scan_in to scan_out through buffers, from Q to the
-# next SCD. A clone shares the scan input of its original and ends no chain.
+# Follow each chain from scan_in to scan_out through buffers and, on a routed
+# database, hold delay cells, from Q to the next SCD. A clone shares the scan
+# input of its original and ends no chain.
 source [file join [file dirname [info script]] .. flow clock_source.tcl]
 
 proc reached {net} {
@@ -327,7 +328,7 @@ proc reached {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       lassign [reached [[$inst findITerm X] getNet]] more_pins more_ports
       lappend pins {*}$more_pins
       lappend ports {*}$more_ports
@@ -366,7 +367,7 @@ foreach inst [$block getInsts] {
 proc source_net {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]

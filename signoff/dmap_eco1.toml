@@ -4,9 +4,9 @@ design = "eco/design_eco1.json"
 patience = 4
 
 [files]
-synth = "build/eco1/synth/1_2_yosys.v"
-odb = "build/eco1/layout/6_final.odb"
-gds = "build/eco1/layout/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dmap/eco1/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dmap/eco1/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dmap/eco1/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -75,11 +75,12 @@ reason = "the flow swaps every flop for its scan twin and stitches eight chains 
 
 # THE CHANGE
 # Spare cells and metal on the final database of release 1.0: the cells, their places and the fill stay, with
-# the pins and the outline, and only routing layers may differ.
+# the ports, pins, outline and clock tree. Metal1 to Metal5 and their vias are free; the layers above them, which
+# carry only the supply grid, are held as well.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/dmap/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 is a metal-only change on release 1.0: spare cells are wired in and their nets routed again"
 
 [[goal]]
@@ -123,3 +124,21 @@ built = "build/eco1/views/dmap_stages.rst"
 [[rebuilt]]
 committed = "views/eco1/dmap_*.sdc"
 built = "build/eco1/views/dmap_*.sdc"
+
+# The stage routes the 70 nets whose pins changed and the neighbours that the router moves (9), 79 in all.
+[[goal]]
+figure = "nets_rerouted"
+max = 90
+
+# FAULTS
+# Each patch breaks one rule of the learning freeze in the patched copy of the RTL, and a run of the bench must
+# fail.
+[[fault]]
+name = "freeze_blocks_fill"
+build = "make eco1-sources && patch --no-backup-if-mismatch -s -p1 -d build/eco1/src < tests/faults/eco1/freeze_blocks_fill.patch"
+fails = "bench"
+
+[[fault]]
+name = "freeze_keeps_bypass"
+build = "make eco1-sources && patch --no-backup-if-mismatch -s -p1 -d build/eco1/src < tests/faults/eco1/freeze_keeps_bypass.patch"
+fails = "bench"
