@@ -327,3 +327,90 @@ as open with its best figure.
        exist in the design (doc/verification.rst).
      - Seed 3: 20 of 20 in control logic. Mutant 26 of seed 2 fails
        ``beat_counter``.
+
+Review of ECO 1
+---------------
+
+The plan for ECO 1, the learning freeze of release 1.1, was read against the
+RTL of the bank, the update control and the ring node, the clone and spare
+lists and the records of R8. The per-symbol freeze held in every case worked
+through. The two faults below were fixed in the plan before the change was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - EC-1
+     - A freeze decode of all three bits of a bank copy of SHIFT would tap
+       copies that already drive 16 loads (bank 2's ``shift[2]``, bank 4's
+       ``shift[0]``), and a metal-only change can add no clone.
+     - medium
+     - Freeze is decoded from bits 2 and 1 alone, one NOR a bank, since 1
+       is never stored. Each bit comes from a copy of the bank or of the
+       other bank of its channel with room for one more load, and the RTL
+       patch names the same source bank (``FREEZE_BIT1_BANK``,
+       ``FREEZE_BIT2_BANK``); the stage fails if they differ.
+     - Bank 2 takes both bits from bank 3. The tapped copies drive 14 to
+       16 loads, the clone check passes on the changed layout, and
+       equivalence and the RTL comparison of level ``dmap_eco1`` pass
+       register by register (runs/eco1_learning_freeze.rst).
+   * - EC-2
+     - The ECO round of the flow cures antennas with diodes and lets the
+       router rip up clock nets (R8 moved ``clknet_2_1_1_clk_regs``). A
+       diode is a new cell, and a moved clock net changes the tree.
+     - low
+     - flow/eco1.tcl never runs antenna repair and fails on an antenna
+       violation. Nets with a non-default rule keep their wires, and the
+       stage fails if the router moves one. Moved neighbours are listed
+       and timed, and the count of rerouted nets is a goal of the level.
+     - The stage: 0 violations, 0 antenna violations, none of the 110 nets
+       with a rule moved, 9 neighbours moved, 79 nets routed again.
+       Sign-off's frozen check (no cell added, removed, moved or resized,
+       clock tree, pins and outline kept) and the goal on
+       ``nets_rerouted``.
+
+Review of release 1.0
+---------------------
+
+The release was read as a hand-off. Its three findings concern the layout,
+so only the third can be answered by release 1.1, whose base layers are
+those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - RR-1
+     - The ``clk`` register arrivals spread over 1.006 ns at the slow
+       corner; 31 pins in P2's channel are driven round an SRAM end from a
+       branch buffer in P1's channel.
+     - medium
+     - Open. The fix moves clock buffers, which a metal-only change cannot
+       do; it waits for the next layout.
+     - Release 1.1 keeps the tree of 1.0 (1.007 ns).
+   * - RR-2
+     - The ECO round of R8 buffers 24 slow drivers whose slew the global
+       routes underestimate.
+     - low
+     - Open, for the next layout, for the same reason.
+     - 
+   * - RR-3
+     - The utilization script counts 40,020 placed cells and sign-off
+       40,101.
+     - low
+     - Sign-off's ``placed_cells`` counts every standard cell but fill,
+       decap and tap cells, so it includes the 81 antenna diodes; the
+       utilization script leaves the diodes out. The README and the
+       release notes quote 40,101 and say what it includes.
+     - README targets table and doc/release_notes.rst.

@@ -11,6 +11,27 @@ signed-off layout, R8 brings ``clk`` in alone on the north edge, adds spare
 cells and a third mode, ``capture``, and hands off a stand-alone SDC for each
 mode and corner and a timing model of the test modes.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a learning freeze added by a metal-only
+change (runs/eco1_learning_freeze.rst). The only register change is SHIFT
+(0x03): a write of 0 now stores 0 and freezes learning, a write of 1 still
+stores 2, and the reset value stays 4 (interface specification, Learning
+freeze). Software that never writes 0 to SHIFT sees release 1.0.
+
+The block stays compatible with 1.0 in every view that the chip uses. No
+cell was added, removed or moved, and the outline, the pins, the LEF, the
+pin table and the scan chains are the same files as in 1.0. The clock tree is
+unchanged, and the insertion delays of the hand-off SDCs moved by 0.2 ps at
+the slow corner and not at all at the others. In the Liberty views the
+setup and hold arcs of ``ring_in_data[0]`` and ``ring_in_data[2]`` to
+``ring_clk`` moved by up to 0.09 ns (setup 2.56 ns at the slow corner,
+against a budget of 20 ns), because those inputs now also drive the new
+write decode of SHIFT. Every other arc moved by 7 ps or less. The views of
+1.1 are in views/eco1/, and the spare list there names the net that each
+used spare drives.
+
 Outline
 -------
 

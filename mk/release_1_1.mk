@@ -95,7 +95,7 @@ ECO1_VIEWS_KEY = $(eval ECO1_VIEWS_KEY := $(shell { echo $(ECO1_KEY); cat $(VIEW
 ECO1_VIEW_ARGS = FLOW_RESULTS=$(ECO1_RESULTS) FLOW_REPORTS=$(ECO1_REPORTS) VIEWS=$(ECO1_VIEWS) FLOW_ARGS=FLOW_VARIANT=eco1 \
                  STAGE_OUT=$(ECO1_WORK)/stages/stages.rst STAGE_RTL="$(ECO1_RTL_FILES)" VIEW_SPARES_USED=1
 
-.PHONY: eco1-views eco1-views-commit signoff-ci-eco1 signoff-eco1
+.PHONY: eco1-views eco1-views-commit signoff-ci-eco1 signoff-eco1 eco1-layout-picture
 
 eco1-views: $(FLOW_STAMPS)/eco1_views.$(ECO1_VIEWS_KEY)
 
@@ -137,3 +137,7 @@ signoff-eco1: eco1-views eco1-synth
 	  CHECKS_WORK=$(ECO1_CHECKS) || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff-eco1: every part passed"; else echo "make signoff-eco1: FAIL, see above"; fi; \
 	exit $$failed
+
+# PICTURE
+eco1-layout-picture: eco1-layout
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_WORK)/dmap_layout.png

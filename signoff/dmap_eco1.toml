@@ -125,7 +125,8 @@ built = "build/eco1/views/dmap_stages.rst"
 committed = "views/eco1/dmap_*.sdc"
 built = "build/eco1/views/dmap_*.sdc"
 
-# The stage routes the 70 nets whose pins changed and the neighbours that the router moves (9), 79 in all.
+# The stage routes the 70 nets whose pins changed and the 9 neighbours that the router moved; sign-off counts 80
+# nets with another wire than in release 1.0.
 [[goal]]
 figure = "nets_rerouted"
 max = 90
