@@ -112,17 +112,22 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
 # The kit's extraction rules are nominal. The slow and fast corners take the
 # spread of its other rule sets, 12 % more and less capacitance, written into
-# the unit line of a copy of the nominal SPEF.
+# the unit line of a copy of the nominal SPEF. The final timing and the clock
+# figures of each corner follow. Arguments: results, reports, flow command.
+define final_reports
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(1)/6_final.spef > $(1)/6_final_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(1)/6_final.spef > $(1)/6_final_fast.spef
+	cp $(1)/6_final.spef $(1)/6_final_typ.spef
+	$(3) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
+	for corner in slow typ fast; do \
+	  $(3) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=6_clock_$$corner > /dev/null || exit 1; \
+	done
+	@cat $(2)/6_final_timing.txt $(2)/6_clock_*.txt
+endef
+
 $(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	$(call flow_stage,final views,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(FLOW_RESULTS)/6_final.spef > $(FLOW_RESULTS)/6_final_slow.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(FLOW_RESULTS)/6_final.spef > $(FLOW_RESULTS)/6_final_fast.spef
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final_typ.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
-	for corner in slow typ fast; do \
-	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=6_clock_$$corner > /dev/null || exit 1; \
-	done
-	@cat $(FLOW_REPORTS)/6_final_timing.txt $(FLOW_REPORTS)/6_clock_*.txt
+	$(call final_reports,$(FLOW_RESULTS),$(FLOW_REPORTS),$(ORFS))
 	@touch $@
 
 # CI

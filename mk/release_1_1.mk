@@ -78,14 +78,7 @@ $(FLOW_STAMPS)/eco1.$(ECO1_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY) | $(ECO1_RTL)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	@start=$$SECONDS; $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds && echo "flow: eco1 finish took $$((SECONDS - start)) s"
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(ECO1_RESULTS)/6_final.spef > $(ECO1_RESULTS)/6_final_slow.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(ECO1_RESULTS)/6_final.spef > $(ECO1_RESULTS)/6_final_fast.spef
-	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final_typ.spef
-	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
-	for corner in slow typ fast; do \
-	  $(ORFS_ECO1) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/clock_figures.tcl RUN_LOG_NAME_STEM=6_clock_$$corner > /dev/null || exit 1; \
-	done
-	@cat $(ECO1_REPORTS)/6_final_timing.txt $(ECO1_REPORTS)/6_clock_*.txt
+	$(call final_reports,$(ECO1_RESULTS),$(ECO1_REPORTS),$(ORFS_ECO1))
 	@touch $@
 
 # VIEWS OF RELEASE 1.1
