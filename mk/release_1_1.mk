@@ -88,7 +88,7 @@ ECO1_VIEWS_KEY = $(eval ECO1_VIEWS_KEY := $(shell { echo $(ECO1_KEY); cat $(VIEW
 ECO1_VIEW_ARGS = FLOW_RESULTS=$(ECO1_RESULTS) FLOW_REPORTS=$(ECO1_REPORTS) VIEWS=$(ECO1_VIEWS) FLOW_ARGS=FLOW_VARIANT=eco1 \
                  STAGE_OUT=$(ECO1_WORK)/stages/stages.rst STAGE_RTL="$(ECO1_RTL_FILES)" VIEW_SPARES_USED=1
 
-.PHONY: eco1-views eco1-views-commit signoff-ci-eco1 signoff-eco1 eco1-layout-picture
+.PHONY: eco1-views eco1-views-commit eco1-views-manifest-check signoff-ci-eco1 signoff-eco1 eco1-layout-picture
 
 eco1-views: $(FLOW_STAMPS)/eco1_views.$(ECO1_VIEWS_KEY)
 
@@ -100,6 +100,9 @@ $(FLOW_STAMPS)/eco1_views.$(ECO1_VIEWS_KEY): $(FLOW_STAMPS)/eco1.$(ECO1_KEY)
 eco1-views-commit: eco1-views
 	$(MAKE) --no-print-directory views-commit-only $(ECO1_VIEW_ARGS) VIEWS_COMMITTED=views/eco1 \
 	  VIEWS_BUILD="checkout $$(git describe --always --dirty 2>/dev/null || echo unknown), flow key eco1.$(ECO1_KEY)"
+
+eco1-views-manifest-check:
+	$(MAKE) --no-print-directory views-manifest-check VIEWS=$(ECO1_VIEWS) VIEWS_COMMITTED=views/eco1
 
 # CI
 signoff-ci-eco1: eco1-sources
