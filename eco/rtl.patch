@@ -5,11 +5,11 @@
    logic [7:0][27:0]  table_word;
  
 +  // FREEZE SOURCES (release 1.1)
-+  // Bank j takes bit k of its freeze term from the bank copy of SHIFT in bank FREEZE_BIT<k>_BANK[j]; every bank
-+  // copy loads the same value at the same lookup. The table follows the metal-only change, which taps a copy
-+  // with room for one more load, so that equivalence matches the netlist register by register.
-+  localparam int FREEZE_BIT1_BANK [8] = '{1, 1, 3, 3, 5, 4, 6, 6};
-+  localparam int FREEZE_BIT2_BANK [8] = '{1, 1, 3, 3, 5, 5, 7, 6};
++  // Bank j takes bit k of its freeze term from the bank copy of SHIFT in the bank that field j of FREEZE_BIT<k>_BANK
++  // names, bank 7's field first; every bank copy loads the same value at the same lookup. The table follows the metal-only change,
++  // which taps a copy with room for one more load, so that equivalence matches the netlist register by register.
++  localparam logic [23:0] FREEZE_BIT1_BANK = {3'd6, 3'd6, 3'd4, 3'd5, 3'd3, 3'd3, 3'd1, 3'd1};
++  localparam logic [23:0] FREEZE_BIT2_BANK = {3'd6, 3'd7, 3'd5, 3'd5, 3'd3, 3'd3, 3'd1, 3'd1};
 +  logic [7:0][2:1] s09_shift_high;
 +
    for (genvar j = 0; j < 8; j++) begin : g_bank
@@ -19,7 +19,7 @@
        .lookup_point     (lookup_point),
        .lookup_decision  (lookup_decision),
        .shift            (shift),
-+      .freeze_shift     ({s09_shift_high[FREEZE_BIT2_BANK[j]][2], s09_shift_high[FREEZE_BIT1_BANK[j]][1]}),
++      .freeze_shift     ({s09_shift_high[FREEZE_BIT2_BANK[3 * j +: 3]][2], s09_shift_high[FREEZE_BIT1_BANK[3 * j +: 3]][1]}),
 +      .s09_shift_high   (s09_shift_high[j]),
        .mag_inner        (mag_inner),
        .mag_outer45      (mag_outer45),

@@ -219,10 +219,11 @@ set channel [open $::env(ECO1_RTL_TOP)]
 set text [read $channel]
 close $channel
 foreach bit {1 2} {
-  if {![regexp "FREEZE_BIT${bit}_BANK \\\[8\\\] = '\\{(\[0-9, \]+)\\};" $text -> list]} {
+  if {![regexp "FREEZE_BIT${bit}_BANK = .(\[^;\]+).;" $text -> list]} {
     fail "no FREEZE_BIT${bit}_BANK table in $::env(ECO1_RTL_TOP)"
   }
-  dict set rtl_table $bit [lmap value [split $list ,] {string trim $value}]
+  set banks_down [lmap field [split $list ,] {regsub {^\s*3'd} [string trim $field] {}}]
+  dict set rtl_table $bit [lreverse $banks_down]
 }
 
 set extra_loads [dict create]
