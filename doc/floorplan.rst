@@ -609,7 +609,9 @@ Checks
 ------
 
 ``make floorplan-check`` holds the placed design and the flow's settings to
-the rules above. ``make flow-ci`` runs the flow through global placement and
+the rules above. It follows the scan chains through buffers and hold delay
+cells, so it also runs on a routed database, as level ``dmap_eco1`` runs it
+on the changed layout of release 1.1, whose placement is that of 1.0. ``make flow-ci`` runs the flow through global placement and
 stops on a constraint that matches nothing, an unconstrained endpoint, an
 illegal or overlapping macro, or an unconnected supply pin.
 

@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a learning freeze to release 1.0, so that the system can
+hold the learned centroid table through a known disturbance, such as a deep
+fade or a gain step, and resume without an init. A write of 0 to SHIFT now
+stores 0, and while a symbol's shift is 0 its update is neither written to
+the table nor bypassed into the next lookup. A write of 1 still stores 2,
+and software that never writes 0 sees release 1.0 (interface specification,
+Learning freeze).
+
+The change is metal-only on the final database of release 1.0 (run R8):
+spare cells are wired in and only the changed nets are routed again, with no
+cell added, removed, moved or resized (runs/eco1_learning_freeze.rst). It is
+built by ``make eco1-layout`` from that database and signed off as level
+``dmap_eco1``; release 1.0 is still built and signed off as level ``dmap``.
+
+The change
+~~~~~~~~~~
+
+Each bank decodes freeze from bits 2 and 1 of a bank copy of SHIFT loaded at
+the symbol's lookup, with one spare NOR, and gates its writeback match with
+a second NOR and an inverter. The match feeds only the bank's write request
+and its two bypass selects, so the fill's writes and the data path are not
+gated. A spare AOI21 in the ring node makes a write of 0 store 0.
+
+=====================  ================================================================
+spares used            25 of 392, in clusters 1, 2, 5, 6, 10, 11, 12 and 13 (one a
+                       bank, two in each channel) and 27 (ring node)
+cells                  16 ``sg13g2_nor2_2``, 8 ``sg13g2_inv_2``, 1 ``sg13g2_a21oi_2``
+nets changed           70: 25 new, 16 register copies and 3 ring input nets
+                       tapped, 9 match and write-term nets that lost loads, and
+                       17 tie nets released
+neighbours moved       9 signal nets, no net with a non-default rule
+taps                   bank 2 takes both bits from bank 3, bank 0 from bank 1,
+                       bank 4 from bank 5, bank 7 from bank 6; banks 5 and 6
+                       take one bit from their channel's other bank
+=====================  ================================================================
+
+``views/eco1/dmap_spares.tsv`` lists every spare with the net that it drives.
+
+Figures
+~~~~~~~
+
+From the sign-off run of level ``dmap_eco1`` and the reports of the change.
+
+========================================  ==========================================================
+figure                                    release 1.1
+========================================  ==========================================================
+setup, slow corner, func                  +0.228 ns at 136 MHz (1.0: +0.228 ns)
+hold, fast corner                         +0.062 ns (func, shift and capture)
+worst path through the new nets           +2.16 ns, slow corner
+modes and corners                         func, shift and capture at slow, typical and fast
+power, typical corner, workload           58.99 mW
+static IR drop                            0.161 % (VSS), 0.145 % (VDD)
+DRC, LVS, antennas, routing               clean
+cells added, removed, resized, moved      0, 0, 0, 0
+nets with a new wire                      80 (goal at most 90)
+placed standard cells                     40,101 as sign-off counts them: every cell but fill, the
+                                          81 antenna diodes and 504 spare and tie cells included
+                                          (40,020 without the diodes, as the utilization script
+                                          counts)
+``clk`` insertion, slow corner            mean 2.178 ns, 1.792 to 2.799 ns
+========================================  ==========================================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The base layers are those of 1.0, so its layout limitations stay: the
+  ``clk`` register arrivals spread over 1.007 ns at the slow corner, and the
+  flow's ECO round buffers slow drivers that the global routes show as fast.
+- A table read under full-rate frozen traffic still waits for a gap, as in
+  1.0, because a frozen symbol keeps its write cycle.
+- The Liberty arcs of ``ring_in_data[0]`` and ``ring_in_data[2]`` moved by up
+  to 0.09 ns against release 1.0 (doc/integration.rst).
+- The limitations of release 1.0 below hold for 1.1 as well, with the
+  placed-cell count now quoted as sign-off gives it.
+
 Release 1.0
 -----------
 

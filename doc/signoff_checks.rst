@@ -6,7 +6,10 @@ four targets of the block need checks of our own: the scan chains must shift,
 no control output may be unknown after reset, the supply grid must carry its
 current within the technology's limits, and the centroid update loop must
 close in one cycle. ``make signoff`` runs them after ``signoff run`` through
-``make own-checks``, and each one also has a target of its own.
+``make own-checks``, and each one also has a target of its own. For release
+1.1, ``make signoff-eco1`` runs the same checks on the changed layout, with
+level ``dmap_eco1``'s sign-off run as input, the patched RTL for the reset
+check, and build/checks/eco1 for its work files.
 
 =================  ================  ==============================================
 check              target            reads

@@ -528,6 +528,15 @@ word and an entry of ``freeze_gap.table.hex`` with one bit changed
 unknown run in a list (``+test=workload,bogus``), which fails after
 ``workload`` has passed.
 
+One weakness of both benches is still open. From a random start of every
+register (``+verilator+rand+reset+2``, seeds 1 and 3), ``workload`` fails in
+the bench of 1.0 on the RTL of 1.0 and in the bench of 1.1 with ``LLR
+outputs 0 35f42e in core reset (cycle 2)``. ``rst_n`` is low from time 0, so
+no falling edge fires the asynchronous resets, and the bench checks the
+outputs before the first clock edge has applied the reset. The sign-off's
+gate-level runs from three random starts pass, and the bench runs of both
+levels start from zeros.
+
 Running
 -------
 

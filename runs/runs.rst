@@ -155,3 +155,14 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router and KLayout deck)
      - 40,020 with 504 spare and tie cells
      - 568,192 cells, 745,444 SRAM
+   * - ECO 1, release 1.1
+     - stage d527368 on R8's database; sign-off PASS, recorded at a776e32
+     - metal-only change, views, whole sign-off of ``dmap_eco1``, own checks
+     - +0.228 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 40,101 as sign-off counts them (40,020 without the 81 antenna
+       diodes), 25 spares in use
+     - 568,192 cells, 745,444 SRAM
