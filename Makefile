@@ -80,7 +80,7 @@ signoff-dmap: views
 # RELEASE
 # The release bars on the build that make signoff left: nothing may be open,
 # and the faults marked for the release run on copies of that build.
-release:
+release: eco1-sources
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release || failed=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 || failed=1; \

@@ -114,7 +114,7 @@ ECO1_SIGNOFF_OUT := build/signoff/dmap_eco1
 ECO1_CHECKS      := build/checks/eco1
 ECO1_EM_KEPT     := $(ECO1_CHECKS)/em/currents
 
-signoff-eco1: eco1-views eco1-synth
+signoff-eco1: eco1-sources eco1-views eco1-synth
 	@failed=0; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
 	mkdir -p $(ECO1_EM_KEPT) && cp $(ECO1_SIGNOFF_OUT)/ir/*.current.csv $(ECO1_EM_KEPT)/ || failed=1; \
