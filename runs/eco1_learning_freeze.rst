@@ -58,7 +58,44 @@ more than the kit's fanout of 8. Bank 2's ``shift[2]`` copies already had
 (EC-1). The spares used, with their places and nets, are in
 ``eco1_spares.tsv`` of the stage's reports and in ``views/eco1/dmap_spares.tsv``.
 In all, 25 spares of 9 clusters were used (16 NOR2, 8 inverters and an
-AOI21), and 367 of the 392 stay free.
+AOI21), and 367 of the 392 stay free. Their cells are the kit's
+``sg13g2_`` cells, and the place is the placed origin:
+
+======================  ================  ==================  ======================
+instance                cell              place (um)          drives
+======================  ================  ==================  ======================
+spare_10_5_nor2_2       nor2_2            492.00, 1183.14     eco1_freeze_bank0
+spare_10_4_nor2_2       nor2_2            489.60, 1186.92     eco1_match_bank0
+spare_10_1_inv_2        inv_2             481.44, 1179.36     eco1_mismatch_bank0
+spare_11_5_nor2_2       nor2_2            688.32, 1179.36     eco1_freeze_bank1
+spare_11_4_nor2_2       nor2_2            696.00, 1186.92     eco1_match_bank1
+spare_11_1_inv_2        inv_2             694.08, 1183.14     eco1_mismatch_bank1
+spare_6_5_nor2_2        nor2_2            501.60, 718.20      eco1_freeze_bank2
+spare_6_4_nor2_2        nor2_2            482.40, 706.86      eco1_match_bank2
+spare_6_1_inv_2         inv_2             475.68, 706.86      eco1_mismatch_bank2
+spare_5_5_nor2_2        nor2_2            296.16, 706.86      eco1_freeze_bank3
+spare_5_4_nor2_2        nor2_2            294.72, 710.64      eco1_match_bank3
+spare_5_1_inv_2         inv_2             293.76, 699.30      eco1_mismatch_bank3
+spare_1_5_nor2_2        nor2_2            306.72, 238.14      eco1_freeze_bank4
+spare_1_4_nor2_2        nor2_2            303.84, 238.14      eco1_match_bank4
+spare_1_1_inv_2         inv_2             301.92, 230.58      eco1_mismatch_bank4
+spare_2_5_nor2_2        nor2_2            501.12, 241.92      eco1_freeze_bank5
+spare_2_4_nor2_2        nor2_2            484.80, 230.58      eco1_match_bank5
+spare_2_1_inv_2         inv_2             486.72, 223.02      eco1_mismatch_bank5
+spare_12_5_nor2_2       nor2_2            1296.96, 234.36     eco1_freeze_bank6
+spare_12_4_nor2_2       nor2_2            1307.04, 241.92     eco1_match_bank6
+spare_12_1_inv_2        inv_2             1307.52, 226.80     eco1_mismatch_bank6
+spare_13_5_nor2_2       nor2_2            1507.68, 226.80     eco1_freeze_bank7
+spare_13_4_nor2_2       nor2_2            1484.64, 234.36     eco1_match_bank7
+spare_13_1_inv_2        inv_2             1502.40, 238.14     eco1_mismatch_bank7
+spare_27_6_a21oi_2      a21oi_2           922.56, 279.72      eco1_shift_write
+======================  ================  ==================  ======================
+
+Their inputs are in the stage's ``eco1_spares.tsv``. The 70 changed nets
+are the 25 new ones above, the 16 tapped register copies, the three ring
+nets ``_24061_`` (``~d[2]``), ``net3730`` (``d[0]``) and ``_33087_``
+(``~we``), the eight old match nets and ``_33088_``, which lost loads, and
+the 17 tie nets of the used spares (``eco1_nets.txt``).
 
 Route
 -----
@@ -109,4 +146,130 @@ gates enables only, so the update loop keeps its path and its slack.
 Sign-off
 --------
 
-To be filled in from the sign-off run.
+``make signoff-eco1 SIGNOFF_FLAGS=--record`` at commit a776e32 signed off
+the changed layout and recorded its figures in runs/signoff.csv::
+
+  PASS  frozen       11 of 11 items passed, 102 s
+  PASS  mutants      2 of 2 items passed, 1112 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 96 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dmap_eco1: 32 passed; not applicable: levels, record
+
+The frozen check compares the final database with that of release 1.0:
+ports, clock tree, placement, base layers, pins, pin order and outline are
+kept, and TopVia1 to TopMetal2 are unchanged. Sign-off counts 0 cells added,
+removed, resized or moved and 80 nets with another wire, against the goal of
+at most 90. Equivalence with the synthesis of the patched RTL and the
+comparison with the patched RTL both pass register by register.
+
+==================================  =====================  =====================
+figure                              release 1.0 (R8)       release 1.1
+==================================  =====================  =====================
+setup, slow corner                  +0.228 ns              +0.228 ns
+hold, fast corner                   +0.062 ns              +0.062 ns
+power, typical corner, workload     58.98 mW               58.99 mW
+static IR drop, VSS and VDD         0.161 %, 0.145 %       0.161 %, 0.145 %
+placed cells, as sign-off counts    40,101                 40,101
+mutants, default draw               29/30, 19/20           29/30, 19/20
+==================================  =====================  =====================
+
+The project's own checks ran on the changed layout in the same target:
+scan shift (2947 flops on 8 chains), electromigration (worst 48.8 % on
+Metal1), update loop (read registers +0.510 ns, SRAM ``A_DIN`` +0.567 ns),
+the stage report (every stage within the window), the 16 floorplan rules,
+utilization (57.06 % of the L routed), the clone list (at most 16 loads a
+copy) and the hand-off SDCs of 1.1 (every slack equal to sign-off's to
+0.1 ps). The four-state reset check passed on the netlist but stopped on
+the RTL: Icarus rejects the unpacked array parameters in which the first RTL
+patch held the freeze sources. Commit c9ea456 writes them as plain vectors,
+with the same taps, and the stage reads that form. At that commit
+``make signoff-eco1`` rebuilt the change, which came out the same (the
+GDS, netlist and SPEF match views/eco1/MANIFEST.md5), and passed every
+part::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dmap_eco1: 33 passed; not applicable: levels
+  reset-xcheck rtl: pass, llr_tvalid, llr_tdata, ring_out_valid, ring_out_data known from 200.0 ns to 21159.1 ns (94 LLR beats, 12 ring bytes)
+  reset-xcheck netlist: pass, llr_tvalid, llr_tdata, ring_out_valid, ring_out_data known from 200.0 ns to 21159.1 ns (94 LLR beats, 12 ring bytes)
+  make signoff-eco1: every part passed
+
+Release run
+-----------
+
+``make release`` on that build, at commit c9ea456 with the documents of
+this release still being written, ran ``signoff run --release`` on both
+levels::
+
+  SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels
+  PASS  frozen       11 of 11 items passed, 101 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 115 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dmap_eco1: 33 passed; not applicable: levels
+
+Nothing was open: signoff/pending is empty, and both faults of the new
+level, a freeze that also blocks the fill's writes and a freeze that keeps
+the bypass, made the bench fail.
+
+
+Rebuild from a clean clone
+--------------------------
+
+A fresh clone of commit c9ea456, next to the locked limits, with an empty
+build folder, an empty HOME and 8 threads, ran ``make signoff`` in 6,478 s
+(108 minutes). It built release 1.0 from the RTL (synthesis 30 s,
+floorplan 9 s, global placement 135 s, placement 36 s, tree 268 s, global
+route 672 s, detailed route 964 s, ECO round 747 s, finishing 78 s), its
+views, its sign-off (``SIGNOFF PASS dmap: 32 passed; not applicable:
+frozen, levels``) and its own checks (``make signoff-dmap: every part
+passed``). Then it made the change (227 s), its finishing steps (77 s), the
+synthesis of the patched RTL (24 s) and the views of 1.1.
+
+The sign-off of ``dmap_eco1`` failed there. ``make signoff-eco1`` had made
+the RTL copy of 1.1 for the layout but not the bench sources in
+build/eco1/src, which the working checkout already had, so the design, the
+bench and every check that needs the bench stopped on ``there is no file
+build/eco1/src/tb/dmap_tb.sv``, and the electromigration check found no
+supply currents. The layout checks passed (frozen, equivalence, DRC, LVS,
+routing, slack and the rest), as did scan shift, the reset check, the
+update loop, the floorplan rules, the clone list and the hand-off SDCs.
+
+Commit 14c8def makes ``signoff-eco1`` and ``release`` make the sources of
+1.1 first. The same clone, brought to 14c8def, ran ``make signoff`` once
+more. Every flow stage of both levels was up to date by the content of its
+inputs, so the run made the bench sources and ran both sign-offs and every
+own check, in 3,055 s (51 minutes)::
+
+  SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels
+  make signoff-dmap: every part passed
+  SIGNOFF PASS dmap_eco1: 33 passed; not applicable: levels
+  make signoff-eco1: every part passed
+  make signoff: both levels, every part passed
+
+The lock check passed for both levels, and every recorded figure lay within
+2 % of runs/signoff.csv.
+
+Both levels of the clean build equal the working build:
+
+==================================  =========================================
+result                              comparison
+==================================  =========================================
+1.0: routed, ECO and final          same MD5 (5_4_routed.odb, 6_final.odb,
+databases, DEF                      6_final.def)
+1.1: final database, DEF, flow      same MD5 (6_1_fill.odb, 6_final.odb,
+netlist, synthesis of the patched   6_final.def, 6_final.v, 1_2_yosys.v)
+RTL
+GDS, hand-off netlist and SPEF of   equal to views/MANIFEST.md5 and
+both levels                         views/eco1/MANIFEST.md5, write dates
+                                    masked
+committed text views of both        equal (``rebuilt``)
+levels
+==================================  =========================================
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 14c8def with an empty HOME, with
+the lock, design, bench, coverage and mutant checks of both levels, passed
+in 527 s while the rebuild ran beside it: ``ci: 5 passed, 0 failed``.

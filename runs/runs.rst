@@ -166,3 +166,14 @@ says sign-off. Cells are placed standard cells without fill.
      - 40,101 as sign-off counts them (40,020 without the 81 antenna
        diodes), 25 spares in use
      - 568,192 cells, 745,444 SRAM
+   * - Release 1.1 rebuild
+     - c9ea456 clean clone, then 14c8def in the same clone
+     - both levels by ``make signoff``: same databases and views; at
+       14c8def SIGNOFF PASS for ``dmap`` and ``dmap_eco1``, lock applied
+     - +0.228 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 40,101 as sign-off counts them
+     - 568,192 cells, 745,444 SRAM
