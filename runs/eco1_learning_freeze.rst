@@ -113,7 +113,7 @@ cell). From ``eco1.txt``::
   held nets moved: 0; changed nets left without a wire: 0
   instances added, removed, moved or resized: 0
 
-The router needed three passes (119, 20 and 19 violations, then 0).
+The router needed four passes (119, 20, 19 and then 0 violations).
 
 A first trial held the nets with a rule as fixed special wires instead.
 The router then kept one Metal2 spacing violation between a moved
