@@ -14,8 +14,10 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help test signoff signoff-dmap signoff-eco1 signoff-ci signoff-ci-eco1 signoff-early release
 
 help:
-	@echo "make test          CI: lock, design, bench, mutants; flow through global placement; early sign-off; floorplan rules"
+	@echo "make test          CI: lock, design, bench, mutants; flow through global placement; early sign-off; floorplan rules;"
+	@echo "                   the bench runs of both levels from random starts"
 	@echo "make bench         every run of the testbench on the RTL (Verilator)"
+	@echo "make bench-random  the sign-off bench runs of both levels, each from three random start states"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make place         synthesis, floorplan and placement under build/flow"
 	@echo "make stages        stage report on the newest placed or routed database"
@@ -87,4 +89,4 @@ release: eco1-sources
 	exit $$failed
 
 # CI
-test: signoff-ci signoff-ci-eco1 flow-ci signoff-early floorplan-check
+test: signoff-ci signoff-ci-eco1 flow-ci signoff-early floorplan-check bench-random

@@ -528,14 +528,38 @@ word and an entry of ``freeze_gap.table.hex`` with one bit changed
 unknown run in a list (``+test=workload,bogus``), which fails after
 ``workload`` has passed.
 
-One weakness of both benches is still open. From a random start of every
-register (``+verilator+rand+reset+2``, seeds 1 and 3), ``workload`` fails in
-the bench of 1.0 on the RTL of 1.0 and in the bench of 1.1 with ``LLR
-outputs 0 35f42e in core reset (cycle 2)``. ``rst_n`` is low from time 0, so
-no falling edge fires the asynchronous resets, and the bench checks the
-outputs before the first clock edge has applied the reset. The sign-off's
-gate-level runs from three random starts pass, and the bench runs of both
-levels start from zeros.
+Random start states
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench runs of both levels start every register at 0, and its
+gate-level runs start from three random states and from all ones. ``make
+bench-random`` (``scripts/bench_random.sh``, part of ``make test``) runs the
+twelve sign-off bench entries of each level (``design.json`` and
+``eco/design_eco1.json``) on the RTL from three random starts of every
+register and memory bit (``+verilator+rand+reset+2``, start seeds 1 to 3),
+72 runs in all, and each must end in ``BENCH PASS``. Where the bench of 1.1
+names the runs it starts, the script also checks that they are those of the
+entry.
+
+Without more, starts 1 and 3 fail every entry of both levels with ``LLR
+outputs 0 35f42e in core reset (cycle 2, 15.7 ns)``. The cause is the
+simulator, not the bench's order of checks, as was written here before:
+``rst_n`` falls at time 0 in the bench, but the core's reset synchronizer
+drives the core's reset from its second register, and when that register
+starts at 0 the core's reset never falls. A two-state simulator then fires
+no asynchronous reset, and the LLR output register, whose gated clock stops
+in reset, keeps its random start. In silicon the reset acts by its level, as
+it does in four-state simulation (the project's own four-state reset check in
+Icarus), where the step from unknown to 0 is a falling edge. ``make
+bench-random`` therefore builds with Verilator's ``--x-initial-edge``, which
+fires those edges at time 0, and with it every run of both levels passes from
+each of the three starts. With ``make bench-random BENCH_RANDOM_EDGE=`` the
+option is left out, and 48 of the 72 runs fail as above (every entry from
+starts 1 and 3), so the check is seen to fail where a reset has no edge. A
+copy of the script that dropped the first plusarg of each entry (a fault in
+its argument passing) failed eleven of the twelve entries of 1.1 on the
+run-name check, from start 2; the twelfth, ``+test=workload``, lost its only
+plusarg and ran the bench's default run, which is the same.
 
 Running
 -------

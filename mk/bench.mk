@@ -66,3 +66,21 @@ bench-long: $(BENCH_BUILD)/obj/bench
 	@$(MAKE) --no-print-directory -j $(BENCH_JOBS) $(addprefix $(BENCH_BUILD)/,$(addsuffix .log,$(BENCH_LONG_TESTS)))
 	@$(call bench_verdicts,$(BENCH_LONG_TESTS)); \
 	exit $$failed
+
+# Every sign-off bench run of both levels, from three random start states of every register and memory bit
+# (scripts/bench_random.sh). BENCH_RANDOM_EDGE fires the edges from an unknown start at time 0, as a
+# four-state simulator does; set it empty to see the runs fail where a reset starts at 0 and never falls.
+BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_RANDOM_EDGE  ?= --x-initial-edge
+
+.PHONY: bench-random
+
+bench-random: eco1-sources
+	@mkdir -p build/bench-random; failed=0; \
+	scripts/bench_random.sh design.json build/bench-random/dmap "$(BENCH_RANDOM_SEEDS)" $(BENCH_RANDOM_EDGE) \
+	  > build/bench-random/dmap.txt 2>&1 & dmap=$$!; \
+	scripts/bench_random.sh eco/design_eco1.json build/bench-random/dmap_eco1 "$(BENCH_RANDOM_SEEDS)" $(BENCH_RANDOM_EDGE) \
+	  > build/bench-random/dmap_eco1.txt 2>&1 & eco1=$$!; \
+	wait $$dmap || failed=1; wait $$eco1 || failed=1; \
+	cat build/bench-random/dmap.txt build/bench-random/dmap_eco1.txt; \
+	exit $$failed

@@ -148,11 +148,6 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 - The ECO round of the 1.0 flow still buffers about 24 drivers whose slew
   the global routes underestimate (`runs/r8_second_layout.rst`); like the
   clock spread, this waits for the next layout.
-- The bench of 1.1 runs the freeze cases from power-on with Verilator's
-  zero start. With a random start of every register, the first two cycles
-  of `workload` show the LLR outputs before the asynchronous reset has acted,
-  in the 1.0 bench as in 1.1 (`doc/verification.rst`); sign-off's gate-level
-  runs from random starts pass.
 
 ## Layout of the repository
 
@@ -183,7 +178,8 @@ signoff/dmap.toml` (release 1.0) counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan rules |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through global placement with its checks, `signoff run --early` on that database, the floorplan rules, and `make bench-random` |
+| `make bench-random` | the sign-off bench runs of both levels on the RTL, each from three random start states (`doc/verification.rst`, Random start states) |
 | `make bench` | every run of the testbench on the RTL, the 2^22-beat counter run (`make bench-long`, about 45 s) included |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make place`, `make gds` | the flow under `build/flow`, to placement or to GDS, the ECO round included |
