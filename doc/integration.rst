@@ -120,6 +120,17 @@ only. The notch belongs to the chip on every layer. The block's own signals
 route on Metal2 to Metal5, its grid on Metal1, Metal5 and TopMetal1, and the
 SRAMs block Metal1 to Metal4 under themselves.
 
+The block draws no fill shapes on any layer, and its sign-off leaves the
+kit's density rules out. Run alone on the GDS of release 1.1 (``make
+density-probe``; runs/eco1_learning_freeze.rst, Density probe), they fail:
+Activ 25.58 % and Metal1 to Metal5 12 to 22 % against a minimum of 35 %,
+TopMetal1 4.78 % and TopMetal2 0 % against 25 %, and the 800 um windows of
+Activ and Metal1 to Metal5 under 25 %; GatPoly (17.16 %) passes. Since the
+LEF obstructs Metal1 to TopMetal1 over the L, a chip fill step that honours
+the obstructions adds nothing inside it. The chip's fill must therefore
+reach inside the L on those layers, with its own timing check of the
+coupling it adds, or wait for a release of the block with fill of its own.
+
 Clocks
 ------
 

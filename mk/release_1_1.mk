@@ -137,3 +137,22 @@ signoff-eco1: eco1-sources eco1-views eco1-synth
 # PICTURE
 eco1-layout-picture: eco1-layout
 	$${PYTHON_EXE:-python3} flow/layout_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_WORK)/dmap_layout.png
+
+# DENSITY PROBE
+# The kit's density rules on the GDS of release 1.1, which the sign-off configurations leave out (the
+# [decks] density option is off). The probe copies signoff/dmap_eco1.toml into build/density-probe with
+# that option on and runs the drc check alone, printing the deck's density table. The block draws no fill
+# shapes, so the probe fails today (runs/eco1_learning_freeze.rst, Density probe); it is in neither make
+# signoff nor make test.
+DENSITY_PROBE := build/density-probe
+
+.PHONY: density-probe
+
+density-probe: eco1-sources
+	@mkdir -p $(DENSITY_PROBE)
+	@{ cat $(ECO1_CONFIG); printf '\n[decks]\ndensity = true\n'; } > $(DENSITY_PROBE)/dmap_eco1.toml
+	@failed=0; \
+	signoff run $(DENSITY_PROBE)/dmap_eco1.toml --only drc -j $(SIGNOFF_JOBS) --out $(DENSITY_PROBE)/out || failed=1; \
+	grep -h 'Density %' $(DENSITY_PROBE)/out/drc/density.log | sed 's/.*: *\([A-Za-z0-9]* *Density\)/\1/' \
+	  || { echo "density-probe: FAIL, no density table in $(DENSITY_PROBE)/out/drc/density.log"; failed=1; }; \
+	exit $$failed

@@ -267,9 +267,93 @@ committed text views of both        equal (``rebuilt``)
 levels
 ==================================  =========================================
 
+Second rebuild from a clean clone
+---------------------------------
+
+Since the first rebuild had needed a second call, a fresh clone of commit
+763e17d (the documents of release 1.1 on top of 14c8def), next to the locked
+limits, with an empty build folder, an empty HOME, a bare PATH and 8
+threads, ran ``make signoff`` once, in 6,816 s (114 minutes). Release 1.0
+from the RTL took: synthesis 27 s, floorplan 9 s, global placement 104 s,
+placement 30 s, tree 298 s, global route 626 s, detailed route 1,014 s,
+ECO round 762 s, finishing 79 s; then the change 209 s, its finishing
+steps 80 s and the synthesis of the patched RTL 25 s. The run ended::
+
+  SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels
+  make signoff-dmap: every part passed
+  SIGNOFF PASS dmap_eco1: 33 passed; not applicable: levels
+  make signoff-eco1: every part passed
+  make signoff: both levels, every part passed
+
+The lock check passed for both levels (``0 of 2 locked files are missing or
+changed``). Every figure of both levels in runs/signoff.csv equals the
+clean run's to the last digit (setup +0.227932 ns, hold +0.061676 ns,
+58.9804 and 58.9879 mW, 42,049 and 42,110 synthesized cells among them).
+The routed, final and ECO databases, final DEF and flow netlists of both
+levels (5_4_routed.odb, 6_final.odb, 6_final.def and 6_final.v of 1.0;
+6_1_fill.odb, 6_final.odb, 6_final.def, 6_final.v and 1_2_yosys.v of 1.1)
+have the same MD5 as the working build, ``make
+views-manifest-check eco1-views-manifest-check`` passed in the clone for the
+GDS, netlist and SPEF of both levels, and the clone's committed text views
+were left unchanged (``git status`` clean).
+
+``make release SIGNOFF_JOBS=6`` in the same clone, on that build, then ran
+``signoff run --release`` on both levels in 1,997 s (33 minutes, with CI
+beside it)::
+
+  SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels
+  SIGNOFF PASS dmap_eco1: 33 passed; not applicable: levels
+
+with nothing open, 12 of 12 faults caught on ``dmap`` and 2 of 2 on
+``dmap_eco1``, and the record check passing for both (17 of 17 items). As
+at every release of over 10,000 cells, the sign-off command left the kit's
+extra DRC rules out of these two runs (its note: ``the kit's extra rules
+were not run``, 590 KLayout rules); the ``make signoff`` runs above ran
+them (862 rules), with no marker.
+
+Density probe
+-------------
+
+The sign-off configurations of both levels leave the kit's density rules
+out (the drc check notes ``density was not checked``), and the block draws
+no fill shapes. To know where it stands, ``make density-probe`` runs the drc
+check of ``dmap_eco1`` alone with the ``[decks]`` density option set, on a
+copy of the configuration in build/density-probe. On the GDS of 1.1 (the
+build of commit 5fc6944, the same layout as 763e17d) it ends in ``SIGNOFF
+FAIL``: the main and extra rules have no marker, and the density rules fail
+on every layer but GatPoly. The deck's table for the whole block, SRAMs
+included:
+
+==========  ========  =============  =============================
+layer       density   kit's minimum  markers of the 800 x 800 um
+                                     window rule (minimum 25 %)
+==========  ========  =============  =============================
+Activ       25.58 %   35 %           5 (AFil.g2)
+GatPoly     17.16 %   15 %           none
+Metal1      22.22 %   35 %           5 (M1Fil.h)
+Metal2      13.14 %   35 %           12 (M2Fil.h)
+Metal3      15.95 %   35 %           9 (M3Fil.h)
+Metal4      15.62 %   35 %           11 (M4Fil.h)
+Metal5      12.02 %   35 %           12 (M5Fil.h)
+TopMetal1   4.78 %    25 %           none; the global rule TM1.c
+TopMetal2   0.00 %    25 %           none; the global rule TM2.c
+==========  ========  =============  =============================
+
+The block leaves TopMetal2 to the chip by design. Activ and GatPoly fill
+are base layers, so release 1.1 cannot add them; metal fill inside the L
+would change every net's coupling and needs a timing sign-off of its own.
+The LEF obstructs Metal1 to TopMetal1 over the whole L, so a chip fill
+step that honours obstructions leaves the block empty. This stays open for
+the next layout (README, Open; doc/integration.rst, Layers).
+
 CI
 --
 
-``.ci/run`` in a clean clone of commit 14c8def with an empty HOME, with
+``.ci/run`` in a clean clone of commit 5fc6944, which adds the bench runs
+of both levels from three random starts (``make bench-random``), passed in
+928 s with an empty HOME and a bare PATH, while the release run of the
+second rebuild ran beside it: ``ci: 6 passed, 0 failed``.
+
+Before that, ``.ci/run`` in a clean clone of commit 14c8def with an empty HOME, with
 the lock, design, bench, coverage and mutant checks of both levels, passed
 in 527 s while the rebuild ran beside it: ``ci: 5 passed, 0 failed``.

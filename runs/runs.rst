@@ -177,3 +177,16 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router and KLayout deck)
      - 40,101 as sign-off counts them
      - 568,192 cells, 745,444 SRAM
+   * - Release 1.1 second rebuild
+     - 763e17d, clean clone
+     - both levels by one ``make signoff``, SIGNOFF PASS for ``dmap`` and
+       ``dmap_eco1``, lock applied; same databases and views; recorded
+       figures equal; ``make release`` in the clone: both
+       levels SIGNOFF PASS, nothing open
+     - +0.228 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (router and KLayout deck)
+     - 40,101 as sign-off counts them
+     - 568,192 cells, 745,444 SRAM

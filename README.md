@@ -30,13 +30,16 @@ the goals of the change (no cell added, removed, moved or resized, at most
 levels`, with every own check passing on the changed layout, and `make
 release` (`signoff run --release` on both levels) gave `SIGNOFF PASS dmap: 32
 passed` and `SIGNOFF PASS dmap_eco1: 33 passed`, with nothing open and every
-fault caught. A clean clone of commit c9ea456 rebuilt both levels with one
-`make signoff` in 108 minutes, with the same databases and views as this
-build, but its sign-off of `dmap_eco1` found no bench sources, which only
-the working checkout had made; commit 14c8def makes them, and `make signoff`
-at that commit in the same clone passed both levels with every own check
-(`runs/eco1_learning_freeze.rst`). CI passes at 14c8def. The figures below
-come from the sign-off of commit c9ea456.
+fault caught. A clean clone of commit 763e17d, next to the
+locked limits and with an empty HOME, rebuilt both levels with one `make
+signoff` in 114 minutes: `SIGNOFF PASS dmap: 32 passed` and `SIGNOFF PASS
+dmap_eco1: 33 passed`, lock applied, every own check passing, the same
+databases and views as this build, and every recorded figure equal to
+`runs/signoff.csv`; and `make release` in that clone gave both
+levels SIGNOFF PASS with nothing open and every fault caught (`runs/eco1_learning_freeze.rst`, Second
+rebuild from a clean clone). CI passes at 5fc6944. The figures below come
+from the sign-off of commit c9ea456, which the clean run of 763e17d
+repeated to the last digit.
 
 Release 1.0 was the layout of run R8 (flow of commit 3de02c4, RTL of commit
 c4d04b0), signed off as level `dmap` with `SIGNOFF PASS dmap: 31 passed`,
@@ -58,7 +61,7 @@ of the change; where 1.1 keeps a figure of 1.0 the source says so.
 | slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, `dmap_eco1` |
 | power | | 58.99 mW (typical corner, workload) | sign-off, `dmap_eco1` |
 | static IR drop | 3 % per rail | 0.161 % (VSS), 0.145 % (VDD) | sign-off, `dmap_eco1` |
-| DRC, LVS, antennas | clean | pass (DRC density not run by the deck) | sign-off, `dmap_eco1` |
+| DRC, LVS, antennas | clean | pass, main and extra rules; the kit's density rules are not part of sign-off and fail on the block alone (Open) | sign-off, `dmap_eco1` |
 | die area | at most 2,843,000 um2 | 2,842,824 um2 | sign-off goals, `dmap_eco1` |
 | metal-only change | no cell added, removed, moved or resized; base layers, pins and outline kept | 0, 0, 0, 0; [frozen] passes; 80 nets with a new wire (goal at most 90) | sign-off, `dmap_eco1` |
 | starting utilization of the L | 53 % | 53.27 % (53.11 % when the outline was derived) | `make floorplan-check`, run R8 |
@@ -93,8 +96,9 @@ pins, LEF and clock tree stay those of 1.0.
   three modes at every corner with the [frozen] check and the goals of the
   change, the own checks on the changed layout, the release run of both
   levels with nothing open and every fault caught, the rebuild of both
-  levels from a clean clone with the same databases and views, and CI of
-  both levels.
+  levels from a clean clone with the same databases and views, CI of
+  both levels, and the sign-off bench runs of both levels from three random
+  start states (`make bench-random`).
 - Open: see below.
 
 ## Release 1.0
@@ -148,6 +152,14 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 - The ECO round of the 1.0 flow still buffers about 24 drivers whose slew
   the global routes underestimate (`runs/r8_second_layout.rst`); like the
   clock spread, this waits for the next layout.
+- The block draws no fill. The kit's density rules, which the sign-off
+  configurations leave out, fail when `make density-probe` runs them on the
+  GDS of 1.1: Activ 25.58 % and Metal1 to Metal5 12 to 22 % against 35 %,
+  TopMetal1 4.78 % and TopMetal2 0 % against 25 %
+  (`runs/eco1_learning_freeze.rst`, Density probe). Activ fill is a base
+  layer and metal fill changes every net's coupling, so fill waits for the
+  next layout, and the LEF's obstructions keep a chip fill step out of the
+  L meanwhile (`doc/integration.rst`, Layers).
 
 ## Layout of the repository
 
