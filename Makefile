@@ -32,6 +32,7 @@ help:
 	@echo "make signoff-dmap  release 1.0: flow to GDS, views, signoff run, own checks, stage report"
 	@echo "make signoff-eco1  release 1.1: the change on the 1.0 database, its views, signoff run and own checks"
 	@echo "make release       signoff run --release on both levels: nothing open, release faults included"
+	@echo "make density-probe the kit's density rules on the GDS of 1.1, outside sign-off (fails today: no fill)"
 
 # FUNCTION
 signoff-ci:

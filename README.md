@@ -208,5 +208,6 @@ signoff/dmap.toml` (release 1.0) counts as signed off.
 | `make handoff-sdc-check` | each hand-off SDC, read into a bare OpenSTA session with the views, gives the sign-off slack within 5 ps |
 | `make metal-eco-check` | a spare buffer wired into one net of the final layout and routed incrementally, every other wire unchanged |
 | `make release` | `signoff run --release` on both levels, on the build that `make signoff` left |
+| `make density-probe` | the kit's density rules on the GDS of 1.1, which sign-off leaves out; fails today, since the block has no fill (Open) |
 
 `.ci/run` installs what is missing and calls `make test`.
