@@ -140,19 +140,21 @@ eco1-layout-picture: eco1-layout
 
 # DENSITY PROBE
 # The kit's density rules on the GDS of release 1.1, which the sign-off configurations leave out (the
-# [decks] density option is off). The probe copies signoff/dmap_eco1.toml into build/density-probe with
-# that option on and runs the drc check alone, printing the deck's density table. The block draws no fill
+# [decks] density option is off); DENSITY_CONFIG=signoff/dmap.toml probes release 1.0. The probe copies the
+# configuration into build/density-probe with that option on and runs the drc check alone, printing the
+# deck's density table. The block draws no fill
 # shapes, so the probe fails today (runs/eco1_learning_freeze.rst, Density probe); it is in neither make
 # signoff nor make test.
-DENSITY_PROBE := build/density-probe
+DENSITY_CONFIG ?= $(ECO1_CONFIG)
+DENSITY_PROBE  := build/density-probe
 
 .PHONY: density-probe
 
 density-probe: eco1-sources
 	@mkdir -p $(DENSITY_PROBE)
-	@{ cat $(ECO1_CONFIG); printf '\n[decks]\ndensity = true\n'; } > $(DENSITY_PROBE)/dmap_eco1.toml
+	@{ cat $(DENSITY_CONFIG); printf '\n[decks]\ndensity = true\n'; } > $(DENSITY_PROBE)/$(notdir $(DENSITY_CONFIG))
 	@failed=0; \
-	signoff run $(DENSITY_PROBE)/dmap_eco1.toml --only drc -j $(SIGNOFF_JOBS) --out $(DENSITY_PROBE)/out || failed=1; \
+	signoff run $(DENSITY_PROBE)/$(notdir $(DENSITY_CONFIG)) --only drc -j $(SIGNOFF_JOBS) --out $(DENSITY_PROBE)/out || failed=1; \
 	grep -h 'Density %' $(DENSITY_PROBE)/out/drc/density.log | sed 's/.*: *\([A-Za-z0-9]* *Density\)/\1/' \
 	  || { echo "density-probe: FAIL, no density table in $(DENSITY_PROBE)/out/drc/density.log"; failed=1; }; \
 	exit $$failed

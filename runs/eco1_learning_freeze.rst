@@ -339,6 +339,11 @@ TopMetal1   4.78 %    25 %           none; the global rule TM1.c
 TopMetal2   0.00 %    25 %           none; the global rule TM2.c
 ==========  ========  =============  =============================
 
+``make density-probe DENSITY_CONFIG=signoff/dmap.toml`` runs the same on
+the GDS of release 1.0 (done here by hand with the same copy of
+signoff/dmap.toml): the same rules fail with the same marker counts, and
+the table differs only in Metal3, 15.94 % against 15.95 %.
+
 The block leaves TopMetal2 to the chip by design. Activ and GatPoly fill
 are base layers, so release 1.1 cannot add them; metal fill inside the L
 would change every net's coupling and needs a timing sign-off of its own.
