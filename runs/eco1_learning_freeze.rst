@@ -359,6 +359,18 @@ of both levels from three random starts (``make bench-random``), passed in
 928 s with an empty HOME and a bare PATH, while the release run of the
 second rebuild ran beside it: ``ci: 6 passed, 0 failed``.
 
+At commit aeb24d6 (the rebuild record, the density probe and its
+documents), the first ``.ci/run`` failed after 161 s in the sign-off
+command's mutant check of ``dmap_eco1``: ``the bench did not start:
+prlimit: failed to execute .../mutants/bench0/test=fill,ring,seed=11.sh:
+Text file busy``. The command had not yet closed the script it had just
+written when it started it; the density probe of release 1.0 ran beside
+it. No earlier run of that check on this machine, in CI or in sign-off,
+had met it. The second ``.ci/run`` of the same commit, alone on the
+machine, passed in 902 s: ``ci: 6 passed, 0 failed``. The error lies in
+the command, which is not ours to change; should it come again it will be
+listed under signoff/pending as a 'tool:' row.
+
 Before that, ``.ci/run`` in a clean clone of commit 14c8def with an empty HOME, with
 the lock, design, bench, coverage and mutant checks of both levels, passed
 in 527 s while the rebuild ran beside it: ``ci: 5 passed, 0 failed``.

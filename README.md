@@ -37,7 +37,7 @@ dmap_eco1: 33 passed`, lock applied, every own check passing, the same
 databases and views as this build, and every recorded figure equal to
 `runs/signoff.csv`; and `make release` in that clone gave both
 levels SIGNOFF PASS with nothing open and every fault caught (`runs/eco1_learning_freeze.rst`, Second
-rebuild from a clean clone). CI passes at 5fc6944. The figures below come
+rebuild from a clean clone). CI passes at aeb24d6. The figures below come
 from the sign-off of commit c9ea456, which the clean run of 763e17d
 repeated to the last digit.
 
