@@ -363,9 +363,10 @@ At commit aeb24d6 (the rebuild record, the density probe and its
 documents), the first ``.ci/run`` failed after 161 s in the sign-off
 command's mutant check of ``dmap_eco1``: ``the bench did not start:
 prlimit: failed to execute .../mutants/bench0/test=fill,ring,seed=11.sh:
-Text file busy``. The command had not yet closed the script it had just
-written when it started it; the density probe of release 1.0 ran beside
-it. No earlier run of that check on this machine, in CI or in sign-off,
+Text file busy``. The system gives that answer when a file that some
+process still holds open for writing is started, so the command started
+the script that it had just written while a handle on it was still open;
+the density probe of release 1.0 ran beside it. No earlier run of that check on this machine, in CI or in sign-off,
 had met it. The second ``.ci/run`` of the same commit, alone on the
 machine, passed in 902 s: ``ci: 6 passed, 0 failed``. The error lies in
 the command, which is not ours to change; should it come again it will be
