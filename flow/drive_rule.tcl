@@ -52,11 +52,27 @@ if {!$repair} {
 }
 
 # UPSIZE OR BUFFER
-# insert_buffer legalizes through the detailed placer, which stops on a
-# floating-point exception in a session where it has not yet run, so it runs
-# once first. The placement is legal already and nothing moves.
-global_route -start_incremental
-detailed_placement
+# The drivers are flagged on the global routes' parasitics, but each edit
+# is judged on placement parasitics scaled by SCALE, the worst ratio of the
+# two over the flagged drivers: on B0 a cell swap with the global routes'
+# parasitics stopped the estimator (EST-0104). insert_buffer legalizes
+# through the detailed placer, which stops on a floating-point exception in
+# a session where it has not yet run.
+set global_slews [dict create]
+foreach pin $flagged {
+  dict set global_slews [get_full_name $pin] [get_property $pin slew_max]
+}
+estimate_parasitics -placement
+set scale 1.0
+foreach pin $flagged {
+  set placed [get_property $pin slew_max]
+  if {$placed ne "" && $placed > 0} {
+    set scale [expr {max($scale, [dict get $global_slews [get_full_name $pin]] / $placed)}]
+  }
+}
+set slew_limit [expr {$slew_limit / $scale}]
+set slack_slew [expr {$slack_slew / $scale}]
+puts $report [format "edits judged on placement parasitics, limits divided by %.3f" $scale]
 set resized 0
 set buffered {}
 set left {}
@@ -92,27 +108,37 @@ foreach pin $flagged {
     lappend left [get_full_name $pin]
     continue
   }
+  # On the B0 database insert_buffer stops with EST-0104 (inconsistent
+  # parasitics state) in this session. Such a driver is left to the round
+  # after detailed routing, and the report lists it.
   set box [[sta::sta_to_db_pin $pin] getBBox]
-  insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
-    -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
-    -buffer_name drive_rule_buffer -net_name drive_rule_net
+  if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
+         -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+         -buffer_name drive_rule_buffer -net_name drive_rule_net} message]} {
+    puts $report "not buffered [get_full_name $pin]: $message"
+    lappend left [get_full_name $pin]
+    continue
+  }
   lappend buffered [get_full_name $pin]
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
   puts $report "buffered [get_full_name $pin] with $buffer_cell [get_full_name $buffer]"
 }
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 # RESIDUE
 # Every flagged driver and every new buffer is read again on the new routes.
+set slew_limit $::env(DRIVE_RULE_SLEW)
+set slack_slew $::env(DRIVE_RULE_SLACK_SLEW)
 set residue {}
 foreach pin [concat $flagged [get_pins -quiet drive_rule_buffer*/X]] {
   if {[over_rule $pin $slew_limit $slack_slew $slack_limit]} {
     lappend residue [format "%s %.3f" [get_full_name $pin] [get_property $pin slew_max]]
   }
 }
-puts $report "repaired: $resized resized, [llength $buffered] buffered, [llength $left] left as buffer cells"
+puts $report "repaired: $resized resized, [llength $buffered] buffered, [llength $left] left (buffer cells, or not buffered)"
 puts $report "still over the rule: [llength $residue] [lsort $residue]"
 close $report
 utl::info FLW 976 "Drive rule: $resized resized, [llength $buffered] buffered."

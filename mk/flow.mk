@@ -3,14 +3,27 @@
 # of its inputs changes: each one leaves a stamp named by the hash of its
 # inputs and of the stage before it, since file dates mean nothing in a fresh
 # checkout. FLOW_ARGS passes extra variables to the flow and enters the hash.
-FLOW_WORK    := build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dmap/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/dmap/base
-FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/dmap/base
-FLOW_STAMPS  := $(FLOW_WORK)/stamps
-FLOW_ARGS    ?=
+#
+# FLOW_VARIANT=b0 runs the same stages on stepping B0 (flow/stages_b0.mk), with
+# its own configuration, sources, results and stamps.
+FLOW_VARIANT ?= base
+FLOW_CONFIG  := flow/config.mk
+FLOW_RTL      = $(sort $(wildcard rtl/*.sv))
+ifneq ($(FLOW_VARIANT),base)
+include flow/stages_$(FLOW_VARIANT).mk
+endif
 
-ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk $(FLOW_ARGS)
+FLOW_WORK    := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dmap/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/dmap/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/dmap/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+FLOW_ARGS    ?=
+FLOW_FILL_STEP ?= do-6_1_fill
+FLOW_ECO_SCRIPT ?= flow/eco.tcl
+
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) $(FLOW_ARGS)
 FLOW_OPENROAD = openroad -no_init -exit -threads 8
 
 include flow/eco.mk
@@ -19,14 +32,14 @@ include flow/eco.mk
 flow_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 FLOW_TOOLS = $(eval FLOW_TOOLS := $(shell { openroad -version; yosys -V; } 2>&1 | sha256sum | cut -c1-16))$(FLOW_TOOLS)
 
-SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) constraints/dmap_func.sdc flow/config.mk
+SYNTH_INPUTS     = $(FLOW_RTL) constraints/dmap_func.sdc flow/config.mk $(FLOW_SYNTH_EXTRA)
 FLOORPLAN_INPUTS = $(addprefix flow/,scan_swap.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl make_tracks.tcl fastroute.tcl layer_rc.tcl)
 GPL_INPUTS       = $(addprefix flow/,global_place_post.tcl scan_stitch.tcl clock_source.tcl clone.tcl tie_share.tcl scan_control_tree.tcl spares.tcl port_buffers.tcl)
 PLACE_INPUTS     = flow/detail_place_post.tcl
-CTS_INPUTS       = flow/config_route.mk constraints/dmap_capture.sdc $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl capture_hold.tcl)
-GRT_INPUTS       = constraints/dmap_capture.sdc $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl slow_drivers.tcl capture_hold.tcl)
-ECO_INPUTS       = $(addprefix flow/,eco.tcl eco_steps.tcl eco.mk port_buffers.tcl slow_drivers.tcl)
-FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl clock_figures.tcl)
+CTS_INPUTS       = flow/config_route.mk constraints/dmap_capture.sdc $(addprefix flow/,cts_post.tcl clock_trunk.tcl clock_fanout.tcl sram_clock.tcl rebuffer_chains.tcl clock_report.tcl capture_hold.tcl) $(FLOW_CTS_EXTRA)
+GRT_INPUTS       = constraints/dmap_capture.sdc $(addprefix flow/,global_route_pre.tcl global_route_post.tcl sram_pin_limits.tcl slow_drivers.tcl capture_hold.tcl) $(FLOW_GRT_EXTRA)
+ECO_INPUTS       = $(addprefix flow/,eco.tcl eco_steps.tcl eco.mk port_buffers.tcl slow_drivers.tcl) $(FLOW_ECO_EXTRA)
+FINAL_INPUTS     = $(addprefix flow/,final_report_pre.tcl final_timing.tcl clock_report.tcl clock_figures.tcl) $(FLOW_FINAL_EXTRA)
 
 SYNTH_KEY     = $(eval SYNTH_KEY := $(shell { echo $(FLOW_TOOLS) '$(FLOW_ARGS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -c1-16))$(SYNTH_KEY)
 FLOORPLAN_KEY = $(eval FLOORPLAN_KEY := $(shell { echo $(SYNTH_KEY); cat $(FLOORPLAN_INPUTS); } | sha256sum | cut -c1-16))$(FLOORPLAN_KEY)
@@ -34,14 +47,16 @@ GPL_KEY       = $(eval GPL_KEY := $(shell { echo $(FLOORPLAN_KEY); cat $(GPL_INP
 PLACE_KEY     = $(eval PLACE_KEY := $(shell { echo $(GPL_KEY); cat $(PLACE_INPUTS); } | sha256sum | cut -c1-16))$(PLACE_KEY)
 CTS_KEY       = $(eval CTS_KEY := $(shell { echo $(PLACE_KEY); cat $(CTS_INPUTS); } | sha256sum | cut -c1-16))$(CTS_KEY)
 GRT_KEY       = $(eval GRT_KEY := $(shell { echo $(CTS_KEY); cat $(GRT_INPUTS); } | sha256sum | cut -c1-16))$(GRT_KEY)
-ROUTE_KEY     = $(eval ROUTE_KEY := $(shell echo $(GRT_KEY) route | sha256sum | cut -c1-16))$(ROUTE_KEY)
+DRIVE_KEY     = $(eval DRIVE_KEY := $(shell { echo $(GRT_KEY); cat $(FLOW_DRIVE_INPUTS); } | sha256sum | cut -c1-16))$(DRIVE_KEY)
+ROUTE_BASE    = $(if $(FLOW_DRIVE_STEP),$(DRIVE_KEY),$(GRT_KEY))
+ROUTE_KEY     = $(eval ROUTE_KEY := $(shell { echo $(ROUTE_BASE) route; cat $(FLOW_ROUTE_EXTRA) /dev/null; } | sha256sum | cut -c1-16))$(ROUTE_KEY)
 ECO_KEY       = $(eval ECO_KEY := $(shell { echo $(ROUTE_KEY); cat $(ECO_INPUTS); } | sha256sum | cut -c1-16))$(ECO_KEY)
 FINAL_KEY     = $(eval FINAL_KEY := $(shell { echo $(ECO_KEY); cat $(FINAL_INPUTS); } | sha256sum | cut -c1-16))$(FINAL_KEY)
 
 # A stage that runs first removes its own stamps and those after it, so that
 # no older stamp can stand for what is now in the results. Its own stamp is
 # touched last, once every command of the rule has passed.
-LATE_STAGES = cts grt route eco final views
+LATE_STAGES = cts grt drive route eco final views
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@rm -f $(addprefix $(FLOW_STAMPS)/,$(addsuffix .*,$(1)))
@@ -60,7 +75,7 @@ route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
 final gds: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
-$(FLOW_STAMPS)/synth.$(SYNTH_KEY):
+$(FLOW_STAMPS)/synth.$(SYNTH_KEY): | $(FLOW_SOURCES)
 	$(call flow_stage,synth floorplan gpl place $(LATE_STAGES),do-yosys-canonicalize do-yosys do-1_synth)
 	UTIL_DB=$(FLOW_RESULTS)/1_synth.odb UTIL_REPORT=$(FLOW_REPORTS)/utilization_synth.txt \
 	  CORE_AREA="$$(sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)" $(FLOW_OPENROAD) scripts/utilization.tcl
@@ -89,12 +104,20 @@ $(FLOW_STAMPS)/cts.$(CTS_KEY): $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	@touch $@
 
 $(FLOW_STAMPS)/grt.$(GRT_KEY): $(FLOW_STAMPS)/cts.$(CTS_KEY)
-	$(call flow_stage,grt route eco final views,do-5_1_grt)
+	$(call flow_stage,grt drive route eco final views,do-5_1_grt)
 	@cat $(FLOW_REPORTS)/5_1_grt_timing.txt
 	@touch $@
 
 # The routed database is kept as 5_4_routed.odb, which the ECO round reads.
-$(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/grt.$(GRT_KEY)
+# A variant may run a step of its own on the global routes (FLOW_DRIVE_STEP),
+# with a stamp of its own, between global and detailed routing.
+ifneq ($(FLOW_DRIVE_STEP),)
+$(FLOW_STAMPS)/drive.$(DRIVE_KEY): $(FLOW_STAMPS)/grt.$(GRT_KEY)
+	$(call flow_stage,drive route eco final views,$(FLOW_DRIVE_STEP))
+	@touch $@
+endif
+
+$(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/$(if $(FLOW_DRIVE_STEP),drive.$(DRIVE_KEY),grt.$(GRT_KEY))
 	$(call flow_stage,route eco final views,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb
 	@touch $@
@@ -105,7 +128,8 @@ $(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/grt.$(GRT_KEY)
 $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	@mkdir -p $(FLOW_STAMPS)
 	@rm -f $(addprefix $(FLOW_STAMPS)/,$(addsuffix .*,eco final views))
-	@start=$$SECONDS; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	$(FLOW_ECO_PRE)
+	@start=$$SECONDS; $(ORFS) $(FLOW_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 	  && echo "flow: eco took $$((SECONDS - start)) s"
 	@cat $(FLOW_REPORTS)/5_4_eco.txt
 	@touch $@
@@ -126,7 +150,10 @@ define final_reports
 endef
 
 $(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/eco.$(ECO_KEY)
-	$(call flow_stage,final views,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call flow_stage,final views,$(FLOW_FILL_STEP) do-6_1_fill.sdc)
+	$(FLOW_FILL_POST)
+	$(ORFS) $(FLOW_FINAL_ARGS) do-6_final.sdc do-6_report do-gds
+	$(FLOW_GDS_POST)
 	$(call final_reports,$(FLOW_RESULTS),$(FLOW_REPORTS),$(ORFS))
 	@touch $@
 

@@ -2,7 +2,7 @@
 # Every view comes from the final database of the flow and lands in build/views. The text views are committed
 # in views/ by make views-commit, and the sign-off compares the two ([[rebuilt]] in signoff/dmap.toml). GDS,
 # netlist and SPEF stay out of the repository, and views/MANIFEST.md5 holds their sums.
-VIEWS := build/views
+VIEWS ?= build/views
 VIEW_CORNERS := slow fast typ
 VIEWS_OPENROAD = openroad -no_init -exit -threads 1
 
