@@ -292,3 +292,105 @@ Not checked
   on the grounded SPEF through timing.
 - The factors come from the 1.1 layout. B0 has a new tree and other routes,
   so the rules must be made again from its own filled database.
+
+Activ filler
+------------
+
+With its outline on prBoundary (189/0), the block is 2,330,183 um2 and 1.1
+has 727,296 um2 of Activ, or 31.21 % against the 35 % of AFil.g. The decaps
+of B0 give an estimated 34.70 %, which is too close to the limit. The free
+row sites are already taken, so the rest must come from Activ:filler (1/22)
+in the core margin, the SRAM surroundings and the placement blockages.
+
+flow/activ_fill.py draws it on the final GDS after flow/gds_boundary.py.
+It adds shapes to the top cell alone. The free area is the L, 1.5 um inside its
+edge, minus the box of every instance that carries a device layer. Every
+SRAM box is also widened by its placement halo (10 um by 5 um). The via
+cells and the metal fill cell are not counted as instances. From that area
+it takes the kit's filler spacings to the drawn layers of the standard
+cells:
+
+==================  =======================================  ======
+rule                keep-out                                 value
+==================  =======================================  ======
+AFil.c1             Activ                                    0.42 um
+AFil.c              GatPoly and Cont                         1.1 um
+AFil.d              NWell and nBuLay                         1.0 um
+AFil.e              TRANS                                    1.0 um
+AFil.i              PWell:block                              1.5 um
+==================  =======================================  ======
+
+The region is then filled with boxes from 4.8 by 4.8 um down to 1.2 by
+1.2 um, 1.0 um apart, largest first (AFil.a 5 um maximum, AFil.a1 1 um
+minimum). Every box is moved onto the 5 nm grid. No GatPoly:filler is
+drawn, because GatPoly already stands at 20.94 % against the 15 % of GFil.g.
+
+We tried it on a copy of the 1.1 GDS with its outline added (in
+build/activ-probe)::
+
+  $PYTHON_EXE flow/gds_boundary.py build/flow/results/ihp-sg13g2/dmap/eco1/6_final.def build/activ-probe/eco1_fill.gds
+  $PYTHON_EXE flow/activ_fill.py build/activ-probe/eco1_fill.gds
+
+The fill took 71 s and 2.6 GB::
+
+  activ-fill: dmap free area 197716 um2 in an outline of 2330183 um2
+  activ-fill: 6047 Activ:filler boxes, 130620 um2 on 1/22, 5.61 % of the outline
+
+The drc check ran with the density rules on a copy of
+signoff/dmap_eco1.toml whose GDS is the filled copy (``signoff run
+build/activ-probe/dmap_eco1.toml --only drc -j 3 --out
+build/activ-probe/out``, 1227 s). The main and extra rules have no marker,
+including AFil.a, AFil.a1, AFil.b and AFil.i of the extra rules, and the
+GDS still matches the database. Density of the L:
+
+=====================================  ==========  ==========  ========
+layer                                  1.1         1.1 with    limits
+                                                   filler
+=====================================  ==========  ==========  ========
+Activ                                  31.21 %     36.82 %     35 to 55 %
+GatPoly                                20.94 %     20.94 %     15 %
+=====================================  ==========  ==========  ========
+
+The 1.1 column is the filled figure less the filler, and the unfilled GDS
+with its outline was not run through the deck. On B0, the decaps and the
+same filler give an estimated 40.3 % (808,630 plus 130,620 um2). The free
+area does not change, because the decaps only take the place of filler
+cells.
+
+AFil.g2 still fails in the two windows that reach into the notch. The deck
+flags a window by its whole 800 x 800 um area but also reports the ratio
+within the L. We read both from density.lyrdb:
+
+===========================  ==========  ==========  =============  =============
+window (um)                  L part      Activ       of the L part  of the window
+                             (um2)       (um2)
+===========================  ==========  ==========  =============  =============
+(800, 625) to (1600, 1425)   381,109     136,992     35.9 %         21.4 %
+(1195, 625) to (1995, 1425)  127,359     74,311      58.3 %         11.6 %
+===========================  ==========  ==========  =============  =============
+
+The first window would need 160,000 um2 of Activ, so 42 % of its part in
+the L, and the free area there is already 67 % filled. The second cannot
+reach 25 % even if it were solid. Both therefore join the chip-level figures
+with the TopMetal2 minimum and the metal windows above. The B0 decaps will
+raise the first window but are not expected to close it.
+
+Our first try put the boxes 0.6 um apart. It drew 149,985 um2 (37.65 %) with
+the same clean DRC, but the hard placement blockage south of the notch then had
+65.8 % Activ within the L, over the 65 % of AFil.g3. The deck does not flag
+it, because it divides by the whole window. We want the part within the L
+under 65 % as well, so the boxes are now 1.0 um apart, the AFil.b value in
+the kit's KLayout rule settings (the extra rules check 0.42 um).
+
+The lvs check also passed on the filled copy (``--only lvs -j 3``, 10 of
+10 items, 291 s), so Magic reads the filler as fill and not as a device.
+
+The script stops on a GDS with no outline on 189/0 (``activ-fill: FAIL,
+dmap has no outline on 189/0, run gds_boundary.py first``), on one that
+already holds Activ:filler, on a file that is not a GDS and when no box
+fits. The first three were run on copies, and each exited with 1.
+
+Not checked:
+
+- B0 had no final GDS while this was written, so its figures are
+  estimates.
