@@ -28,11 +28,14 @@ help:
 	@echo "make clone-check   every clk register over 16 loads on the final layout is cloned and listed"
 	@echo "make views         hand-off views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, stage report, lists"
 	@echo "make views-commit  copy the text views into views/ with the MD5 manifest of the others"
-	@echo "make signoff       both levels from the RTL: release 1.0 (dmap) and its metal-only change, release 1.1 (dmap_eco1)"
+	@echo "make signoff       the three levels from the RTL: release 1.0 (dmap), its metal-only change, release 1.1"
+	@echo "                   (dmap_eco1), and stepping B0, release 1.2 (dmap_b0)"
 	@echo "make signoff-dmap  release 1.0: flow to GDS, views, signoff run, own checks, stage report"
 	@echo "make signoff-eco1  release 1.1: the change on the 1.0 database, its views, signoff run and own checks"
-	@echo "make release       signoff run --release on both levels: nothing open, release faults included"
-	@echo "make density-probe the kit's density rules on the GDS of 1.1, outside sign-off (fails today: no fill)"
+	@echo "make signoff-b0    release 1.2: the B0 layout to GDS with fill, views, signoff run, own checks"
+	@echo "make skew-check    clock skew of every timed register pair, insertion and spread (SKEW_SIGNOFF=...)"
+	@echo "make release       signoff run --release on the three levels: nothing open, release faults included"
+	@echo "make density-probe the kit's density rules on the GDS of 1.1 (DENSITY_CONFIG=...), outside sign-off"
 
 # FUNCTION
 signoff-ci:
@@ -63,7 +66,8 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-dmap || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
-	if [ $$failed -eq 0 ]; then echo "make signoff: both levels, every part passed"; else echo "make signoff: FAIL, see above"; fi; \
+	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "make signoff: three levels, every part passed"; else echo "make signoff: FAIL, see above"; fi; \
 	exit $$failed
 
 signoff-dmap: views
@@ -83,11 +87,12 @@ signoff-dmap: views
 # RELEASE
 # The release bars on the build that make signoff left: nothing may be open,
 # and the faults marked for the release run on copies of that build.
-release: eco1-sources
+release: eco1-sources b0-sources b0-rcx
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release || failed=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 || failed=1; \
+	signoff run $(B0_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_b0 || failed=1; \
 	exit $$failed
 
 # CI
-test: signoff-ci signoff-ci-eco1 flow-ci signoff-early floorplan-check bench-random
+test: signoff-ci signoff-ci-eco1 signoff-ci-b0 flow-ci signoff-early floorplan-check bench-random

@@ -568,3 +568,22 @@ Running
 builds the bench under ``build/bench`` and runs every run, keeping one log per
 run. ``make bench-long`` runs only ``beat_counter``. A run passes when its last
 line is ``BENCH PASS``.
+
+Stepping B0
+~~~~~~~~~~~
+
+The RTL of stepping B0 (release 1.2) is that of 1.1 with two power patches
+in ``b0/``, which clock the registers loaded only on a ring request through
+gates of their own (runs/b0_stepping.rst, Sources). The bench, model and
+cases are those of 1.1 and do not change. ``signoff run
+signoff/dmap_b0.toml --only design,bench`` passes all twelve entries of
+``b0/design_b0.json`` on the B0 sources (16 items), with
+``cycles_per_symbol`` 2.000 and ``latency_cycles`` 17, and ``--only
+coverage,mutants,faults`` gives 100 % of lines (545) and of branches (195),
+29 of 30 mutants and 19 of 20 in control logic on the default draw, and
+both freeze faults caught (``freeze_blocks_fill`` by ``workload``,
+``freeze_keeps_bypass`` by ``freeze_burst``). The two survivors are those
+of 1.1 in the ring node (``waiting_apply`` held at 1 in the apply request
+term and ``write_access`` inverted), for the reasons given under Surviving
+mutants. No run fails and no line or branch is left uncovered, so nothing of
+the bench stands open for B0.

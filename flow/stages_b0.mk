@@ -11,7 +11,7 @@ FLOW_GRT_EXTRA   = flow/config_b0_route.mk
 FLOW_DRIVE_INPUTS = $(addprefix flow/,drive_stage.tcl drive_rule.tcl)
 FLOW_DRIVE_STEP   = run RUN_SCRIPT=$(CURDIR)/flow/drive_stage.tcl RUN_LOG_NAME_STEM=5_1_drive
 FLOW_ROUTE_EXTRA = flow/config_b0_route.mk flow/decap.tcl
-FLOW_ECO_EXTRA   = flow/config_b0_route.mk $(addprefix flow/,eco_b0.tcl fill_stage.tcl metal_fill.tcl fill_rules.json) \
+FLOW_ECO_EXTRA   = flow/config_b0_route.mk $(addprefix flow/,eco_b0.tcl decap.tcl fill_stage.tcl metal_fill.tcl fill_rules.json) \
                    $(addprefix scripts/,fill_rules.py fill_rcx.tcl)
 FLOW_ECO_SCRIPT  = flow/eco_b0.tcl
 FLOW_FINAL_EXTRA = flow/config_b0_route.mk $(addprefix flow/,fill_stage.tcl metal_fill.tcl fill_rules.json gds_boundary.py activ_fill.py) \
