@@ -414,3 +414,83 @@ those of 1.0.
        utilization script leaves the diodes out. The README and the
        release notes quote 40,101 and say what it includes.
      - README targets table and doc/release_notes.rst.
+
+Review of release 1.2
+---------------------
+
+The plan for stepping B0 (release 1.2, a new layout of the 1.1 function in
+the outline and pins of 1.0) was read against the requirements, the run
+records of R8 and ECO 1, the integration note, the flow's repair and RC
+scripts and the bank RTL, before any run. Five findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - BR-1
+     - Fill drawn in the GDS alone is not seen by sign-off, which extracts
+       from the database, so setup, slew, power and IR would be measured
+       without it.
+     - high
+     - The fill stands in the database, and since the extraction ignores
+       fill shapes, each sign-off corner takes its own extraction rules
+       that carry the fill's coupling per layer, from an extraction of the
+       filled database with the fill grounded (scripts/fill_rules.py).
+     - The fill stands in the database and the three sign-off corners take
+       rules with the fill factors of the B0 database (Metal2 1.074 to
+       Metal3 1.167); sign-off's parasitics and corners checks pass on
+       them. The record compares the filled and unfilled extraction of
+       1.1 (runs/b0_fill.rst); B0 was not extracted without fill.
+   * - BR-2
+     - Activ is at 25.58 % against 35 %, every free row site holds a filler
+       cell, and a miss found after routing costs another layout.
+     - high
+     - Decap cells in the free row sites before detailed routing, Activ
+       read at the first placed run, and Activ filler in the GDS where no
+       cell stands.
+     - Decaps (sg13g2_decap_4) before detailed routing, Activ filler of
+       130,620 um2 in the GDS and the outline on prBoundary; the density
+       probe on the B0 GDS: every global rule but
+       the TopMetal2 minimum passes (Activ 39.68 %), and the 800 um windows
+       that reach into the notch fail, which only the chip can meet.
+   * - BR-3
+     - The 24 drivers of RR-2 passed a repair with a 20 % margin, because
+       the per-layer fit follows the short nets.
+     - medium
+     - The 24 nets set a drive rule at global route (1.10 ns of estimated
+       slew), from their estimated and extracted slews
+       (runs/b0_slew_test_set.rst).
+     - Not met on B0. The rule flagged 118 drivers at global route, but
+       ``insert_buffer`` stopped with EST-0104 on the B0 database, so it
+       only resized (62); the round after detailed routing buffered 14
+       slow drivers and 22 clock pins (runs/b0_stepping.rst, Runs).
+   * - BR-4
+     - The power goal and a tighter spread pull the tree in opposite
+       directions, and a spread over the whole block counts channels that
+       share no path.
+     - medium
+     - The skew bound is on timed paths (0.30 ns at the slow corner), with
+       no clock leaf round an SRAM end. The tree is sized down for power,
+       and the registers loaded only on a ring request get clock gates.
+     - Power met: 48.82 mW against the goal of 53.0 (sign-off of
+       ``dmap_b0``). Skew not met: +0.914 ns worst at the slow corner,
+       17,498 pairs beyond 0.30 ns (``make skew-check``); no leaf runs round
+       an SRAM end, but sizing the tree undid the builder's balance inside
+       the branches.
+   * - BR-5
+     - A tree with another insertion than 1.0 moves the port timing of the
+       chip, and chains stitched afresh change the test patterns.
+     - medium
+     - Each clock's mean insertion within 50 ps of 1.0 at every corner,
+       trimmed on the trunk; chains of the same number, ports, clocks and
+       length within one flop; the integration note says that the patterns
+       are regenerated.
+     - Chains met (eight, every length equal to 1.0's). Insertion not met:
+       ``clk`` 2.808 / 1.770 / 1.200 ns against 2.178 / 1.393 / 0.954 ns;
+       three attempts in runs/b0_stepping.rst. The integration note gives
+       the moved figures and says that patterns are regenerated.

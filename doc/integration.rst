@@ -11,6 +11,58 @@ signed-off layout, R8 brings ``clk`` in alone on the north edge, adds spare
 cells and a third mode, ``capture``, and hands off a stand-alone SDC for each
 mode and corner and a timing model of the test modes.
 
+Release 1.2
+-----------
+
+Release 1.2 is stepping B0, a new layout of the 1.1 function
+(runs/b0_stepping.rst). Function, register map, latency and throughput are
+those of 1.1. The views of 1.2 are in views/b0/.
+
+What stays:
+
+- The outline, the signal pins, their layers, places and order, and the
+  supply pins (the TopMetal1 stripes that the chip's TopMetal2 drops onto).
+  The LEF's PIN blocks, size and origin are the text of 1.0's
+  (``make b0-lef-pins-check``). TopVia2 and TopMetal2 stay empty.
+- The ports, clocks, resets, modes and the register map.
+
+What moved:
+
+- The timing views: Liberty, hand-off SDCs and the clock insertion. The
+  mean insertion of ``clk`` is later than in 1.0, which the chip's tree and
+  port budgets must take from the views of 1.2, not from 1.0 (table below,
+  and the open item under Limitations).
+- The scan chains: eight chains with the same ports and clocks, stitched
+  afresh by placement. The chip regenerates its test patterns from
+  ``views/b0/dmap_scan_chains.txt``.
+- Fill: the block now draws its own fill. Decap cells stand in the free row
+  sites, Metal1 to Metal5 and TopMetal1 carry fill in tiles clear of the
+  SRAMs, and Activ filler lies where no cell stands. The GDS carries the
+  outline of the L on prBoundary (189/0). The chip's fill step therefore
+  leaves the block alone, as the LEF's obstructions already make it do.
+- Power: 48.82 mW at the typical corner on the same workload, against
+  58.99 mW for 1.1, from the smaller tree and the new clock gates.
+
+Insertion delay of run B0-B, from ``make skew-check`` on its sign-off
+parasitics (mean over the register clock pins, midway between early and
+late), against 1.0:
+
+====================  ============  ============  ============
+clock, corner         1.0 (ns)      1.2 (ns)      change (ns)
+====================  ============  ============  ============
+``clk``, slow         2.178         2.808         +0.630
+``clk``, typical      1.393         1.770         +0.377
+``clk``, fast         0.954         1.200         +0.246
+``ring_clk``, slow    0.807         0.888         +0.081
+``ring_clk``, typ     0.512         0.562         +0.050
+``ring_clk``, fast    0.344         0.379         +0.035
+====================  ============  ============  ============
+
+Release 1.2 is not signed off (README, Release 1.2). Until it is, the chip
+keeps 1.0 or 1.1, and these figures say what a chip built with B0 would
+have to take up: a ``clk`` about 0.6 ns later at the slow corner than the
+tree that the chip balanced against 1.0.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is stepping B0: a new layout of the 1.1 function in the
+outline, pins and supply pins of release 1.0, so that it takes the place of
+1.0 or 1.1 in the chip. Function, register map, latency (16 cycles, 17 from
+the port) and throughput are those of 1.1 (runs/b0_stepping.rst). It is
+built by ``make b0-final`` in the flow variant ``b0`` and signed off as
+level ``dmap_b0``; releases 1.0 and 1.1 are still built and signed off as
+before.
+
+Changes
+~~~~~~~
+
+- The ``clk`` tree is rebuilt: a trunk from the north pin down the
+  corridor, a branch at the mouth of each channel and three for the
+  corridor, sized down for power and balanced at the trunk. No branch
+  reaches into another channel round the end of an SRAM (RR-1).
+- A drive rule at global route, set by the 24 drivers that the round after
+  detailed routing of 1.0 still buffered (RR-2).
+- Decap cells in the free row sites, metal fill on Metal1 to Metal5 and
+  TopMetal1 in the database, and Activ filler and the prBoundary outline in
+  the GDS. Sign-off extracts with rules that carry the fill's coupling.
+- Two RTL patches clock the registers loaded only on a ring request through
+  clock gates of their own (``b0/``).
+
+Figures
+~~~~~~~
+
+Run B0-B (flow of commit 94e4f60), its sign-off and own checks:
+
+=====================================  =====================================
+figure                                 release 1.2
+=====================================  =====================================
+power, typical corner, workload        48.82 mW (1.1: 58.99 mW)
+setup, slow corner                     -0.107 ns, 12 endpoints
+hold                                   func met; shift and capture -0.124 ns
+``clk`` mean insertion, slow           2.808 ns (1.0: 2.178 ns)
+``clk`` spread, slow                   1.217 ns (1.0: 1.006 ns)
+worst register-pair skew, slow         +0.914 ns (bar 0.30 ns)
+scan chains                            8, lengths as 1.0
+LEF pins                               those of 1.0
+=====================================  =====================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is not signed off, and the chip keeps 1.0 or 1.1 until it
+is. The layout misses setup (-0.107 ns), the slew and load limits (28 and
+6 pins), the clock-pin slew at the typical corner (13 pins at up to
+222.5 ps), hold in the test modes from ``scan_in[1]`` and the removal of
+``rst_n`` at the fast corner, and the router's spacing rules along one
+trunk net. The clock insertion is 0.63 ns later than 1.0's at the slow
+corner, the register-pair skew reaches 0.914 ns, and the round after
+detailed routing still inserts buffers. The power goal, the footprint, the
+views, the chains and the verification of the RTL are met. The README's
+Open list and ``signoff/pending`` give each item with its cause.
+
 Release 1.1
 -----------
 

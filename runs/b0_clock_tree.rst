@@ -180,3 +180,42 @@ Notes
 - The pair counts beyond the bar and the group table are over the fan-in
   cones. Only the listed pairs and the worst pair were searched again as
   timed paths, and none of them lacked one.
+
+After: stepping B0
+------------------
+
+``make skew-check SKEW_SIGNOFF=build/signoff/dmap_b0`` on the sign-off of
+run B0-B (runs/b0_stepping.rst) covers 7,743 endpoints and 88,243 register
+pairs, and fails the skew bar and five of the six insertion bars:
+
+======================  =========  ===============  ===============
+figure                  corner     release 1.1      stepping B0
+======================  =========  ===============  ===============
+worst skew (bar 0.30)   slow       +0.806 ns FAIL   +0.914 ns FAIL
+pairs beyond 0.30 ns    slow       11,776           17,498
+worst skew              typical    +0.628 ns        +0.582 ns
+worst skew              fast       -0.520 ns        +0.416 ns
+``clk`` insertion       slow       2.177 ns         2.808 ns FAIL
+``clk`` insertion       typical    1.391 ns         1.770 ns FAIL
+``clk`` insertion       fast       0.953 ns         1.200 ns FAIL
+``ring_clk`` insertion  slow       0.806 ns         0.888 ns FAIL
+``ring_clk`` insertion  typical    0.512 ns         0.562 ns FAIL
+``ring_clk`` insertion  fast       0.343 ns         0.379 ns
+``clk`` spread          slow       1.008 ns         1.217 ns
+``clk`` spread          typical    0.765 ns         0.745 ns
+``clk`` spread          fast       0.619 ns         0.512 ns
+======================  =========  ===============  ===============
+
+The ten worst pairs at the slow corner all capture in the corridor late,
+from registers of P0's and P1's channels: rank 1 is
+``u_context.g_decision[1].s05_point[7]`` (P1 channel, 2.370 ns) into
+``u_update_ctrl.writeback_context[1]`` (corridor, 3.284 ns), +0.914 ns, and
+ranks 2 to 10 are CORDIC registers of P0's channel (2.104 ns) into the
+decision registers of ``u_context.g_decision[0]`` (2.957 ns), +0.852 to
++0.854 ns, all with over 5 ns of setup slack. The largest groups beyond the
+bar are the lanes into the max-log unit in the corridor (-0.43 to -0.62 ns)
+and the bank registers of P1 and P2 from the context and update control
+(-0.65 to -0.74 ns). The branches were balanced by their mean arrivals
+only, and the tree's sizing and the moved gates left each branch's gated
+and ungated registers up to 1.2 ns apart, so the spread grew although no
+leaf runs round an SRAM end.

@@ -180,3 +180,18 @@ incremental route. Nothing was written back to a database.
 - The ratio comes from the 1.0 layout. B0's new tree and decap cells change
   the neighbours of the long nets, so the margin of about 2 % at 1.10 ns
   needs reading again on B0's test set.
+
+On stepping B0
+--------------
+
+In run B0-B (runs/b0_stepping.rst) the rule ran in a step of its own after
+global route (``flow/drive_stage.tcl``) and flagged 118 drivers at 1.10 ns.
+It resized 62 of them, but ``insert_buffer`` stopped with EST-0104
+(inconsistent parasitics state) on the B0 database, in the global-route
+step and in the step of its own alike, while the same script buffered 32
+drivers on the 1.0 database. The step now lists such drivers instead of
+stopping, and 55 stayed over the rule (``5_1_grt_drive_rule.txt``). The
+round after detailed routing then buffered 14 slow drivers, among them four
+bank table-word registers at 1.64 to 2.41 ns, so the target (no buffer
+inserted after detailed routing) is not met on B0. We did not trace the
+cause of EST-0104.

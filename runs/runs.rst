@@ -190,3 +190,24 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router and KLayout deck)
      - 40,101 as sign-off counts them
      - 568,192 cells, 745,444 SRAM
+   * - B0-A, stepping B0
+     - uncommitted tree settings on the B0 flow
+     - global route, stopped
+     - -0.945
+     - -65.2
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - B0-B, stepping B0 (release 1.2)
+     - flow 94e4f60
+     - GDS with fill, views, whole sign-off: FAIL
+     - -0.107 (sign-off)
+     - -0.463
+     - +0.006 (func); -0.124 in shift and capture (sign-off)
+     - 0
+     - 0 router, 68 spacing markers in sign-off's routing check
+     - 40,543 as sign-off counts them
+     - 555,800 cells, 745,444 SRAM
+

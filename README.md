@@ -17,6 +17,14 @@ corridor between them carries the clock trunk from the north edge.
 
 ## Status
 
+Release 1.2, stepping B0, is laid out and its views are committed, but it
+is **not signed off**: its sign-off fails on setup, slew, clock-pin slew,
+test-mode hold and routing spacing, and its clock insertion and skew miss
+their targets (Release 1.2, below). Its power, 48.82 mW, meets the goal of
+53.0 mW. The signed-off design is still release 1.1. CI passes at 94e4f60
+(907 s, seven parts, the lock, design and bench of `dmap_b0` among them);
+later commits change only documents and records.
+
 The design is **signed off** and released as 1.1 (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
 metal alone (`runs/eco1_learning_freeze.rst`). A write of 0 to SHIFT now
@@ -74,6 +82,41 @@ of the change; where 1.1 keeps a figure of 1.0 the source says so.
 | clone list, fanout above 16 | every datapath register | 45 registers, 146 clones, at most 16 loads a copy (the freeze taps included) | `make clone-check` on the changed layout |
 | hand-off SDCs | stand alone | sign-off slack within 0.1 ps in all 18 cases | `make handoff-sdc-check` on the views of 1.1 |
 | mutants | | 29 of 30 and 19 of 20 on the default draw | sign-off, `dmap_eco1` |
+
+## Release 1.2
+
+Release 1.2 is stepping B0, a new layout of the 1.1 function in the
+outline, pins and supply pins of release 1.0, built in the flow variant
+`b0` and signed off as level `dmap_b0` (`runs/b0_stepping.rst`). It is
+laid out but **not signed off**: run B0-B (flow of commit 94e4f60) misses
+setup and the slew limits after the round that follows detailed routing,
+and the sign-off of that layout fails (below). Its RTL is that of 1.1 with
+two power patches in `b0/` that clock the registers loaded only on a ring
+request through gates of their own; the locked bench passes on it.
+
+![routed layout of B0](doc/dmap_layout_b0.png)
+
+The picture is run B0-B, drawn by `make b0-layout-picture` (fill not
+drawn). The `clk` trunk runs from the north pin down the corridor, and each
+channel and three bands of the corridor have a branch of their own.
+
+| target | goal | release 1.2, run B0-B | source |
+|---|---|---|---|
+| power, typical corner, workload | at most 53.0 mW (locked goal) | 48.82 mW (1.1: 58.99 mW) | sign-off, `dmap_b0` |
+| setup at 136 MHz, slow corner | met | -0.107 ns, 12 endpoints (a context register into bank 2's read register) | sign-off, `dmap_b0` |
+| hold, every corner and mode | met | func met; shift and capture -0.124 ns from `scan_in[1]` into a ring synchronizer; removal of `rst_n` -0.037 ns at the fast corner | sign-off, `dmap_b0` |
+| slew and load | within the limits | 28 pins over the slew limit, 6 drivers over 300 fF | sign-off, `dmap_b0` |
+| clock-pin slew, typical | at most 150 ps | 222.5 ps, 13 pins | sign-off, `dmap_b0` |
+| routing rules | clean | 68 spacing markers along the trunk net `clk_trunk_net_1`, which the round after detailed routing laid again | sign-off, `dmap_b0` |
+| LVS, frozen footprint, equivalence | pass | pass: ports, pins, pin order and outline of 1.0, TopVia2 and TopMetal2 empty | sign-off, `dmap_b0` |
+| bench, coverage, mutants, freeze faults on the B0 RTL | pass | pass: 12 entries, 100 % lines and branches, 29 of 30 mutants, both faults caught | sign-off, `dmap_b0` |
+| skew of every timed register pair, slow corner | within 0.30 ns | +0.914 ns worst, 17,498 pairs beyond | `make skew-check` |
+| mean insertion against 1.0 | within 50 ps at every corner | `clk` 2.808 / 1.770 / 1.200 ns (1.0: 2.178 / 1.393 / 0.954); `ring_clk` 0.888 / 0.562 / 0.379 ns (1.0: 0.807 / 0.512 / 0.344) | `make skew-check` |
+| spread of `clk`, slow corner | reported | 1.217 ns (1.0: 1.006 ns) | `make skew-check` |
+| buffers inserted after detailed routing | none | 14 slow drivers and 22 clock pins | flow's ECO report |
+| density rules of the kit | all but the TopMetal2 minimum | every global rule but the TopMetal2 minimum passes: Activ 39.68 %, Metal1 to Metal5 42.5 to 54.1 %, TopMetal1 31.39 %, GatPoly 20.73 %; the 800 um windows that reach into the notch fail (2 of Activ, 1 each of Metal1 to Metal5) | `make b0-density-probe` |
+| scan chains | eight, lengths within one flop of 1.0 | eight, every length equal to 1.0's | views of 1.2 |
+| LEF pins | those of 1.0 | equal (84 pins) | `make b0-lef-pins-check` |
 
 ## Release 1.1
 
@@ -134,32 +177,63 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 
 ## Open
 
+Release 1.2 (stepping B0, run B0-B), each with its item in `signoff/pending`
+and its record in `runs/b0_stepping.rst`:
+
+- Sign-off of `dmap_b0` fails: setup -0.107 ns at the slow corner (12
+  endpoints), 28 pins over the slew limit and 6 drivers over 300 fF, 13
+  clock pins over 150 ps at the typical corner (up to 222.5 ps), hold
+  -0.124 ns in shift and capture from `scan_in[1]`, removal of `rst_n`
+  -0.037 ns at the fast corner, and 68 spacing markers along the trunk net
+  `clk_trunk_net_1`. The round after detailed routing made the layout worse
+  (setup +0.040 to -0.114 ns) while it buffered clock pins and slow drivers
+  and put the decaps back, and routed every net again.
+- RR-2 is not answered: the drive rule at global route could not buffer
+  (`insert_buffer` stops with EST-0104 on the B0 database, a fault of the
+  installed OpenROAD that we did not trace), so the round after detailed
+  routing still inserts 14 driver and 22 clock buffers.
+- Clock insertion: `clk` 2.808 / 1.770 / 1.200 ns at slow, typical and fast
+  against 1.0's 2.178 / 1.393 / 0.954 ns, `ring_clk` 0.888 / 0.562 / 0.379
+  against 0.807 / 0.512 / 0.344. Three attempts (trunk from the pin, gates
+  moved to their trees and their first buffer sized, the corridor split in
+  three) left every tree that met the power goal above 2.6 ns; the gated
+  branches set the depth.
+- Register-pair skew: +0.914 ns worst at the slow corner, 17,498 pairs over
+  0.30 ns. The branches are balanced by their means, but sizing the tree
+  and moving the gates undid the builder's balance inside each branch.
+  The spread of `clk` is 1.217 ns (1.0: 1.006 ns). No clock leaf runs round
+  an SRAM end, since each channel has its own branch.
+- Density: the kit's density rules pass on the B0 GDS in every global figure
+  but the TopMetal2 minimum (Activ 39.68 %, Metal1 to Metal5 42.5 to
+  54.1 %, TopMetal1 31.39 %), but the deck judges an 800 um window by its
+  whole area, and the windows that reach into the notch of the L fail (two
+  of Activ, one each of Metal1 to Metal5, the north-east one 80 % notch).
+  Only the chip, which fills the notch, can meet them, so `make
+  b0-density-probe` fails; it also repeats the spacing markers of the
+  trunk net.
+- Not done in this release: the rebuild of the three levels from a clean
+  clone, `--release` of `dmap_b0`, and the own checks of 1.0 (scan shift,
+  reset, electromigration, update loop, stage report, floorplan rules,
+  clone list, hand-off SDCs) on the B0 layout.
+
+Releases 1.0 and 1.1:
+
 - The `clk` register arrivals spread over 1.007 ns at the slow corner in
   release 1.1, which keeps the tree of 1.0 (1.006 ns; R6: 0.93 ns). 31 clock
   pins in P2's channel are reached round the end of an SRAM from a branch
-  buffer in P1's channel, where the tree builder had balanced the straight
-  distance; without them the spread is 0.76 ns (`runs/r8_second_layout.rst`).
-  Moving those buffers is a base-layer change, so it waits for the next
-  layout.
+  buffer in P1's channel (`runs/r8_second_layout.rst`); B0 removes the
+  cause but is not signed off.
 - Two mutants survive on the default draw (an apply-handshake term and a ring
-  write decode); the reasons are in `doc/verification.rst`.
+  write decode); the reasons are in `doc/verification.rst`. The B0 RTL has
+  the same two.
 - Starting utilization is 53.27 % against the 53 % target, within our
   tolerance; see RTL freeze above.
 - The block has 40,101 placed cells against the plan's about 31,000: the
   eight-lane RTL synthesizes to 36,398 cells at the floorplan, and the tree,
   the repairs, the spares, the antenna diodes and the ECO round add the rest
   (`runs/l1_lanes.rst`).
-- The ECO round of the 1.0 flow still buffers about 24 drivers whose slew
-  the global routes underestimate (`runs/r8_second_layout.rst`); like the
-  clock spread, this waits for the next layout.
-- The block draws no fill. The kit's density rules, which the sign-off
-  configurations leave out, fail when `make density-probe` runs them on the
-  GDS of 1.1: Activ 25.58 % and Metal1 to Metal5 12 to 22 % against 35 %,
-  TopMetal1 4.78 % and TopMetal2 0 % against 25 %
-  (`runs/eco1_learning_freeze.rst`, Density probe). Activ fill is a base
-  layer and metal fill changes every net's coupling, so fill waits for the
-  next layout, and the LEF's obstructions keep a chip fill step out of the
-  L meanwhile (`doc/integration.rst`, Layers).
+- Releases 1.0 and 1.1 draw no fill, and the kit's density rules fail on
+  their GDS (`runs/eco1_learning_freeze.rst`, Density probe).
 
 ## Layout of the repository
 
@@ -169,13 +243,14 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 | `tb/`, `tests/cases/` | the self-checking testbench and the vectors that the model writes |
 | `model/` | the bit-exact reference model and the vector generator |
 | `eco/` | release 1.1: the patches to the RTL, model and bench, and the design description of level `dmap_eco1` |
+| `b0/` | release 1.2, stepping B0: the power patches to the RTL of 1.1 and the design description of level `dmap_b0` |
 | `constraints/` | SDC for modes `func`, `shift` and `capture` |
 | `flow/` | OpenROAD-flow-scripts design configuration and our Tcl hooks |
 | `scripts/` | own checks: utilization, floorplan rules, stage report, scan shift, reset, electromigration, update loop, clone list, hand-off SDCs, metal-only change |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, constraints, floorplan, verification, own checks, review table, integration note, release notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the committed text views of the hand-off of 1.0 (LEF, Liberty, SDC, pins, chains, clones, spares, stages) and the MD5 of the others; those of 1.1 in `views/eco1/` |
+| `views/` | the committed text views of the hand-off of 1.0 (LEF, Liberty, SDC, pins, chains, clones, spares, stages) and the MD5 of the others; those of 1.1 in `views/eco1/`, of 1.2 in `views/b0/` |
 | `tests/faults/` | the faults that the sign-off plants to show the project's tests failing |
 
 ## Tools
@@ -183,14 +258,15 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 The project needs OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang),
 Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
-`signoff run signoff/dmap_eco1.toml` (release 1.1) or `signoff run
-signoff/dmap.toml` (release 1.0) counts as signed off.
+`signoff run signoff/dmap_b0.toml` (release 1.2), `signoff run
+signoff/dmap_eco1.toml` (release 1.1) or `signoff run signoff/dmap.toml`
+(release 1.0) counts as signed off.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow through global placement with its checks, `signoff run --early` on that database, the floorplan rules, and `make bench-random` |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` on levels `dmap` and `dmap_eco1` and `--only lock,design,bench` on `dmap_b0`, the flow through global placement with its checks, `signoff run --early` on that database, the floorplan rules, and `make bench-random` |
 | `make bench-random` | the sign-off bench runs of both levels on the RTL, each from three random start states (`doc/verification.rst`, Random start states) |
 | `make bench` | every run of the testbench on the RTL, the 2^22-beat counter run (`make bench-long`, about 45 s) included |
 | `make cases` | regenerate `tests/cases/` from the model |
@@ -198,7 +274,7 @@ signoff/dmap.toml` (release 1.0) counts as signed off.
 | `make eco` | the ECO round on the routed database (`flow/eco.tcl`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF of the L, Liberty a corner and a test-mode view, netlist, SPEF a corner, a stand-alone SDC for each mode and corner, pin table, scan chains, clone list, spare list, stage report |
 | `make views-commit` | copy the text views into `views/` with the MD5 of the GDS, netlist and SPEF |
-| `make signoff` | every result of both levels from the RTL: `make signoff-dmap` (release 1.0: the flow to GDS, the views, `signoff run`, the own checks, the stage report, the floorplan rules, the routed utilization, the clone list, the hand-off SDCs and the metal-only check), then `make signoff-eco1` (release 1.1: the change, its views, `signoff run signoff/dmap_eco1.toml` and the same own checks on the changed layout) |
+| `make signoff` | every result of the three levels from the RTL: `make signoff-dmap` (release 1.0: the flow to GDS, the views, `signoff run`, the own checks, the stage report, the floorplan rules, the routed utilization, the clone list, the hand-off SDCs and the metal-only check), `make signoff-eco1` (release 1.1: the change, its views, `signoff run signoff/dmap_eco1.toml` and the same own checks on the changed layout), then `make signoff-b0` (release 1.2) |
 | `make eco1-sources` | the RTL, model, bench and vectors of 1.1 in `build/eco1/src`, from the patches in `eco/` |
 | `make eco1-layout` | ECO 1 on the final database of 1.0 (`flow/eco1.tcl`) and the flow's finishing steps, in the flow variant `eco1` |
 | `make eco1-views`, `make eco1-views-commit` | the views of 1.1 in `build/eco1/views`, and their copy into `views/eco1/` |
@@ -207,7 +283,11 @@ signoff/dmap.toml` (release 1.0) counts as signed off.
 | `make clone-check` | every `clk` register over 16 loads on the final layout is cloned and listed |
 | `make handoff-sdc-check` | each hand-off SDC, read into a bare OpenSTA session with the views, gives the sign-off slack within 5 ps |
 | `make metal-eco-check` | a spare buffer wired into one net of the final layout and routed incrementally, every other wire unchanged |
-| `make release` | `signoff run --release` on both levels, on the build that `make signoff` left |
-| `make density-probe` | the kit's density rules on the GDS of 1.1, which sign-off leaves out; fails today, since the block has no fill (Open) |
+| `make b0-sources`, `make b0-final` | the RTL, model, bench and vectors of 1.2 in `build/b0/src`; the B0 layout to GDS in the flow variant `b0` |
+| `make b0-views`, `make b0-views-commit` | the views of 1.2 in `build/b0/views`, and their copy into `views/b0/` |
+| `make signoff-b0` | release 1.2: the layout, its views, `signoff run signoff/dmap_b0.toml`, the own checks of 1.0, the clock skew and insertion (`make skew-check`), the LEF pins against 1.0 and the kit's density rules (`make b0-density-probe`) |
+| `make skew-check` | launch-to-capture clock skew of every timed register pair in func, and the insertion and spread of each clock, at three corners, on a sign-off folder (`SKEW_SIGNOFF=`) |
+| `make release` | `signoff run --release` on the three levels, on the build that `make signoff` left |
+| `make density-probe` | the kit's density rules on a GDS (`DENSITY_CONFIG=`, default 1.1), which sign-off leaves out |
 
 `.ci/run` installs what is missing and calls `make test`.
