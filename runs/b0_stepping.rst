@@ -262,3 +262,19 @@ The figures of 1.1 are over the bounding box, those of B0 over the L
 (prBoundary). The window rules AFil.g2 (two windows) and M1Fil.h to
 M5Fil.h (one window each, from (1194.88, 625.06)) fail: the deck divides by
 the whole 800 um window, and these reach into the notch.
+
+Not done or not checked
+-----------------------
+
+- No rebuild from a clean clone, no ``--release`` and no ``--record`` of
+  level ``dmap_b0``; the hand-off SDC check of the views of 1.2 was not run.
+- The trials of the tree step (the first three lines of the insertion
+  table) ran from scripts in the build folder that are not kept.
+- ``flow/cts_post_b0.tcl`` repeats the repair and report part of
+  ``flow/cts_post.tcl``, which stays as it is so that release 1.0 keeps its
+  stage keys, and the two sizing loops of ``flow/clock_sizing.tcl`` share
+  their pin-slew search. Both are to be folded at the next change of the
+  tree step, which reruns the layout anyway.
+- The next layout has room to spend: the power is 4.18 mW under the goal,
+  which a tree with larger upper buffers, balanced inside each branch, can
+  use for insertion and skew.

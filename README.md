@@ -21,9 +21,9 @@ Release 1.2, stepping B0, is laid out and its views are committed, but it
 is **not signed off**: its sign-off fails on setup, slew, clock-pin slew,
 test-mode hold and routing spacing, and its clock insertion and skew miss
 their targets (Release 1.2, below). Its power, 48.82 mW, meets the goal of
-53.0 mW. The signed-off design is still release 1.1. CI passes at 94e4f60
-(907 s, seven parts, the lock, design and bench of `dmap_b0` among them);
-later commits change only documents and records.
+53.0 mW. The signed-off design is still release 1.1. CI passes at cb75b8d
+(858 s, seven parts, the lock, design and bench of `dmap_b0` among them);
+later commits change only documents.
 
 The design is **signed off** and released as 1.1 (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
@@ -117,6 +117,7 @@ channel and three bands of the corridor have a branch of their own.
 | density rules of the kit | all but the TopMetal2 minimum | every global rule but the TopMetal2 minimum passes: Activ 39.68 %, Metal1 to Metal5 42.5 to 54.1 %, TopMetal1 31.39 %, GatPoly 20.73 %; the 800 um windows that reach into the notch fail (2 of Activ, 1 each of Metal1 to Metal5) | `make b0-density-probe` |
 | scan chains | eight, lengths within one flop of 1.0 | eight, every length equal to 1.0's | views of 1.2 |
 | LEF pins | those of 1.0 | equal (84 pins) | `make b0-lef-pins-check` |
+| own checks of 1.0 | pass | scan shift, reset, electromigration, update loop (+0.497 ns), stage report, floorplan rules (53.05 % at the floorplan), clone list pass; hand-off SDC check not run | parts of `make signoff-b0` |
 
 ## Release 1.1
 
@@ -212,9 +213,11 @@ and its record in `runs/b0_stepping.rst`:
   b0-density-probe` fails; it also repeats the spacing markers of the
   trunk net.
 - Not done in this release: the rebuild of the three levels from a clean
-  clone, `--release` of `dmap_b0`, and the own checks of 1.0 (scan shift,
-  reset, electromigration, update loop, stage report, floorplan rules,
-  clone list, hand-off SDCs) on the B0 layout.
+  clone, `--release` of `dmap_b0`, the hand-off SDC check of the views of
+  1.2 (it compares with a sign-off that failed), and a `--record` of the
+  B0 sign-off. The other own checks of 1.0 pass on the B0 layout (scan
+  shift, reset, electromigration, update loop, stage report, floorplan
+  rules, clone list).
 
 Releases 1.0 and 1.1:
 
