@@ -11,7 +11,7 @@ FLOW_GRT_EXTRA   = flow/config_b0_route.mk
 FLOW_DRIVE_INPUTS = $(addprefix flow/,drive_stage.tcl drive_rule.tcl)
 FLOW_DRIVE_STEP   = run RUN_SCRIPT=$(CURDIR)/flow/drive_stage.tcl RUN_LOG_NAME_STEM=5_1_drive
 FLOW_ROUTE_EXTRA = flow/config_b0_route.mk flow/decap.tcl
-FLOW_ECO_EXTRA   = flow/config_b0_route.mk $(addprefix flow/,eco_b0.tcl decap.tcl fill_stage.tcl metal_fill.tcl fill_rules.json) \
+FLOW_ECO_EXTRA   = flow/config_b0_route.mk $(addprefix flow/,eco_b0.tcl eco_b0.mk eco_steps_b0.tcl decap.tcl fill_stage.tcl metal_fill.tcl fill_rules.json) \
                    $(addprefix scripts/,fill_rules.py fill_rcx.tcl)
 FLOW_ECO_SCRIPT  = flow/eco_b0.tcl
 FLOW_FINAL_EXTRA = flow/config_b0_route.mk $(addprefix flow/,fill_stage.tcl metal_fill.tcl fill_rules.json gds_boundary.py activ_fill.py) \
@@ -27,6 +27,7 @@ FLOW_ECO_PRE  = FILL_STAGE_IN=5_4_routed.odb FILL_STAGE_OUT=$(CURDIR)/$(FLOW_RES
                   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill_stage.tcl RUN_LOG_NAME_STEM=5_4_fill_sample > /dev/null
 FLOW_ECO_PRE += && $(call FLOW_FILL_RULES,$(FLOW_RESULTS)/5_4_routed_filled.odb,$(FLOW_RESULTS)/fill_rcx_routed)
 FLOW_ECO_ARGS = RCX_RULES=$(CURDIR)/$(FLOW_RESULTS)/fill_rcx_routed/dmap_b0_fill_typ.rules
+include flow/eco_b0.mk
 
 FLOW_FILL_STEP  = run RUN_SCRIPT=$(CURDIR)/flow/fill_stage.tcl RUN_LOG_NAME_STEM=6_1_fill
 FLOW_FILL_POST  = $(call FLOW_FILL_RULES,$(FLOW_RESULTS)/6_1_fill.odb,$(FLOW_RESULTS)/fill_rcx)

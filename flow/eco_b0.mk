@@ -1,0 +1,23 @@
+# ECO ROUND OF STEPPING B0 (flow/eco_b0.tcl)
+# Passed on the command line of the round, over flow/eco.mk, and part of its
+# stage key. The round of release 1.0 buffers clock pins slower than
+# ECO_CLOCK_SLEW and drivers slower than ECO_DRIVER_LOADED; on B0 these two
+# steps are off (no slew at all is that slow), and the B0 steps resize instead.
+FLOW_ECO_ARGS += ECO_CLOCK_SLEW=1000 ECO_DRIVER_SLEW=1000 ECO_DRIVER_LOADED=1000
+
+# Clock pins slower than this (ns) at the slow corner get a stronger driver.
+# The sign-off limit is 0.150 ns at the typical corner; on the routed B0
+# layout of run B0-B the pins over it read 1.41 times as slow at the slow
+# corner (u_cordic.u_gate_s04.u_cell/CLK, 0.167 and 0.235 ns).
+FLOW_ECO_ARGS += ECO_B0_CLOCK_SLEW=0.20
+FLOW_ECO_ARGS += ECO_B0_CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+
+# A buffer that an SRAM output drives over its capacitance limit moves to
+# this fraction of its distance from the pin. On run B0-B five such nets read
+# 65 to 71 fF against 64 fF, each to a single buffer about 200 um away.
+FLOW_ECO_ARGS += ECO_B0_MOVE_FRACTION=0.6
+
+# The ports that constraints/dmap_shift.sdc times against clk and the
+# functional SDC against ring_clk; the round repairs their shift-mode hold
+# and removal (flow/eco_steps_b0.tcl).
+FLOW_ECO_ARGS += ECO_B0_SHIFT_PORTS="rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]"
