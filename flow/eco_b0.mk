@@ -21,3 +21,9 @@ FLOW_ECO_ARGS += ECO_B0_MOVE_FRACTION=0.6
 # functional SDC against ring_clk; the round repairs their shift-mode hold
 # and removal (flow/eco_steps_b0.tcl).
 FLOW_ECO_ARGS += ECO_B0_SHIFT_PORTS="rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]"
+
+# Nets laid again on the default rule in the round. Sign-off's routing check
+# and the kit's deck read 66 spacing markers (M2.b to M5.e), all along this
+# trunk net of the routed B0 layout (run B0-C), which the router's own check
+# did not report.
+FLOW_ECO_ARGS += ECO_B0_PLAIN_NETS="clk_trunk_net_1_*"

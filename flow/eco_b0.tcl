@@ -9,6 +9,10 @@
 # repair of the functional mode, the hold and removal checks of the shift
 # mode are repaired as well, which the functional SDC does not time.
 #
+# Trunk: the nets of ECO_B0_PLAIN_NETS are laid again on the default rule
+# (eco_b0::route_plain), as sign-off reads spacing markers along them that
+# the router does not see.
+#
 # Decaps: the free row sites hold decap cells placed before detailed
 # routing. The round takes out every filler as before, so that its new cells
 # find room, and puts the decaps back (flow/decap.tcl) once the cells are
@@ -29,6 +33,7 @@ proc detailed_route {args} {
 
 rename repair_design repair_design_plain
 proc repair_design {args} {
+  eco_b0::route_plain $::report $::env(ECO_B0_PLAIN_NETS)
   eco_b0::size_clock_pin_drivers $::report $::env(ECO_B0_CLOCK_SLEW) $::env(ECO_B0_CLOCK_SIZES)
   eco_b0::repair_limits $::report $::env(ECO_B0_MOVE_FRACTION) $::env(ECO_DRIVER_BUFFER)
 }

@@ -124,6 +124,45 @@ proc eco_b0::repair_limits {channel fraction buffer} {
   flush $channel
 }
 
+# Nets laid again on the default rule: each net whose name matches one of
+# PATTERNS loses its non-default rule and its wire, and the round's global
+# and detailed routing lay it again. The trunk of the B0 tree
+# carries a rule of double width and spacing (flow/clock_trunk_b0.tcl). On
+# one trunk net of the routed B0 layout, sign-off's routing check and the
+# kit's deck find 66 spacing markers to the nets beside it, where the
+# router's own check after detailed routing found none; on the default rule
+# the router's check holds the net to the spacing that sign-off reads.
+proc eco_b0::route_plain {channel patterns} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+    $net setNonDefaultRule NULL
+    eco::destroy_wires [ord::get_db_block] [list $net]
+    # One of its pins is taken off and put back, so that the incremental
+    # global route lays the net again on the default rule too.
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    puts $channel "laid again on the default rule: $name (rule $rule_name)"
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 979 "No net matches ECO_B0_PLAIN_NETS ($patterns)."
+  }
+  flush $channel
+}
+
 # Moves the single load of DRIVER, whose cell matches PATTERN, to FRACTION
 # of its distance from the driver's pin. Returns 0 where the net has more
 # than one load or the load is no standard cell of that pattern. The round
