@@ -2,8 +2,15 @@
 # Passed on the command line of the round, over flow/eco.mk, and part of its
 # stage key. The round of release 1.0 buffers clock pins slower than
 # ECO_CLOCK_SLEW and drivers slower than ECO_DRIVER_LOADED; on B0 these two
-# steps are off (no slew at all is that slow), and the B0 steps resize instead.
+# steps are off (1000 ns selects nothing), and the B0 steps below resize instead.
 FLOW_ECO_ARGS += ECO_CLOCK_SLEW=1000 ECO_DRIVER_SLEW=1000 ECO_DRIVER_LOADED=1000
+
+# Signal drivers slower than this (ns, slow corner) take a stronger size, and
+# are never buffered: the bar of release 1.0's round (ECO_DRIVER_LOADED). In
+# run B0-C without it, sign-off read 301.2 fF against 300 fF at the slow
+# corner on g_bank[2].u_bank.table_word[4] (sg13g2_sdfrbpq_1, 1.887 ns),
+# which the round's own extraction had under the limit.
+FLOW_ECO_ARGS += ECO_B0_DRIVER_SLEW=1.5
 
 # Clock pins slower than this (ns) at the slow corner get a stronger driver.
 # The sign-off limit is 0.150 ns at the typical corner; on the routed B0

@@ -5,7 +5,7 @@
 # repair_design gives way to the steps of flow/eco_steps_b0.tcl: stronger
 # clock drivers for slow clock pins, then stronger drivers, or a buffer that
 # an SRAM output drives moved closer to its pin, for each net over a slew or
-# capacitance limit. Setup is repaired by sizing as before. After the hold
+# capacitance limit, after stronger sizes for drivers slower than 1.0's bar. Setup is repaired by sizing as before. After the hold
 # repair of the functional mode, the hold and removal checks of the shift
 # mode are repaired as well, which the functional SDC does not time.
 #
@@ -35,6 +35,7 @@ rename repair_design repair_design_plain
 proc repair_design {args} {
   eco_b0::route_plain $::report $::env(ECO_B0_PLAIN_NETS)
   eco_b0::size_clock_pin_drivers $::report $::env(ECO_B0_CLOCK_SLEW) $::env(ECO_B0_CLOCK_SIZES)
+  eco_b0::resize_slow_drivers $::report $::env(ECO_B0_DRIVER_SLEW)
   eco_b0::repair_limits $::report $::env(ECO_B0_MOVE_FRACTION) $::env(ECO_DRIVER_BUFFER)
 }
 

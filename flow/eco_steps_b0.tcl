@@ -69,6 +69,50 @@ proc eco_b0::stronger {cell} {
   return [lmap entry [lsort -integer -index 0 -unique $stronger] {lindex $entry 1}]
 }
 
+# Slow drivers: each signal driver slower than SLEW (ns, slow corner) takes
+# the weakest stronger size of its cell that brings it under SLEW, or the
+# strongest there is; none is buffered. Those without a stronger size are
+# listed. It keeps the bar of release 1.0's round for slow drivers
+# (ECO_DRIVER_LOADED), whose margin covers the drift between the round's
+# extraction and sign-off's.
+proc eco_b0::resize_slow_drivers {channel slew} {
+  set resized 0
+  set left {}
+  foreach pin [get_pins -hierarchical */* -filter "direction == output"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set value [get_property $pin slew_max]
+    if {$value eq "" || $value eq "INF" || $value <= $slew} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      continue
+    }
+    set stronger [eco_b0::stronger $cell]
+    if {$stronger eq {}} {
+      lappend left [format "%s (%s) %.3f ns" [get_full_name $pin] $cell $value]
+      continue
+    }
+    foreach candidate $stronger {
+      replace_cell $inst $candidate
+      if {[get_property $pin slew_max] <= $slew} {
+        break
+      }
+    }
+    puts $channel [format "slow driver %s: %.3f ns, %s to %s, %.3f ns" [get_full_name $pin] $value $cell \
+      [get_property $inst ref_name] [get_property $pin slew_max]]
+    incr resized
+  }
+  puts $channel "slow drivers over $slew ns: $resized resized, [llength $left] without a stronger size"
+  foreach entry $left {
+    puts $channel "  slow driver left: $entry"
+  }
+  flush $channel
+}
+
 # Slew and load: each driver that breaks a limit takes the weakest
 # stronger size that clears it, re-read by the timer's check. Where no size
 # does (an SRAM output, or a cell at its largest size), a single load moves

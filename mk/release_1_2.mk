@@ -90,3 +90,26 @@ b0-lef-pins-check:
 	@if diff $(B0_CHECKS)/lef_pins_1.0.txt $(B0_CHECKS)/lef_pins_b0.txt > $(B0_CHECKS)/lef_pins.diff; then \
 	  echo "b0-lef-pins-check: pass, $$(grep -c '^  PIN' $(B0_CHECKS)/lef_pins_b0.txt) pins equal to release 1.0"; \
 	else echo "b0-lef-pins-check: FAIL, see $(B0_CHECKS)/lef_pins.diff"; head -20 $(B0_CHECKS)/lef_pins.diff; exit 1; fi
+
+# FILL AGAINST NO FILL
+# The sign-off's slack, clock, electrical and power checks on the B0 layout once more, with the kit's nominal
+# extraction rules and corner spread alone (every fill factor 1), so that the run record can set slack, slew and
+# power with the fill against those without it; make skew-check reads the same folder for the skew. A copy of
+# the B0 configuration with those rules; its name is the copy's, so no pending row applies.
+B0_NOFILL := $(B0_WORK)/nofill
+
+.PHONY: b0-nofill-compare
+
+b0-nofill-compare: b0-sources
+	@mkdir -p $(B0_NOFILL)
+	@echo "# Fill factor of 1 on each routed layer: no fill (make b0-nofill-compare)" > $(B0_NOFILL)/factors.txt
+	@for layer in Metal2 Metal3 Metal4 Metal5; do echo "$$layer 1.0000" >> $(B0_NOFILL)/factors.txt; done
+	@python3 scripts/fill_rules.py --factors $(B0_NOFILL)/factors.txt $(B0_NOFILL)/rcx
+	@sed 's|build/b0/rcx/|$(B0_NOFILL)/rcx/|' $(B0_CONFIG) > $(B0_NOFILL)/dmap_b0_nofill.toml
+	@grep -c '$(B0_NOFILL)/rcx/' $(B0_NOFILL)/dmap_b0_nofill.toml | grep -qx 3 || { echo "b0-nofill-compare: the copy does not name three rule files"; exit 1; }
+	@failed=0; \
+	signoff run $(B0_NOFILL)/dmap_b0_nofill.toml --only slack,clocks,electrical,power -j $(SIGNOFF_JOBS) --out $(B0_NOFILL)/out || failed=1; \
+	$(MAKE) --no-print-directory skew-check SKEW_SIGNOFF=$(B0_NOFILL)/out SKEW_OUT=$(B0_NOFILL)/skew || failed=1; \
+	test -f $(B0_NOFILL)/out/report.json -a -f $(B0_NOFILL)/skew/slow_1p08V_125C.rpt \
+	  || { echo "b0-nofill-compare: a report is missing"; exit 1; }; \
+	echo "b0-nofill-compare: reports in $(B0_NOFILL)/out and $(B0_NOFILL)/skew (failed parts: $$failed)"
