@@ -442,10 +442,13 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
        that carry the fill's coupling per layer, from an extraction of the
        filled database with the fill grounded (scripts/fill_rules.py).
      - The fill stands in the database and the three sign-off corners take
-       rules with the fill factors of the B0 database (Metal2 1.074 to
-       Metal3 1.167); sign-off's parasitics and corners checks pass on
-       them. The record compares the filled and unfilled extraction of
-       1.1 (runs/b0_fill.rst); B0 was not extracted without fill.
+       rules with the fill factors of the B0 database (Metal2 1.068 to
+       Metal3 1.174); sign-off's parasitics and corners checks pass on
+       them, and ``SIGNOFF PASS dmap_b0`` stands on them. ``make
+       b0-nofill-compare`` sets the signed-off layout with fill against the
+       same without it: setup +0.154 against +0.226 ns, power 48.79 against
+       48.02 mW, skew +0.863 against +0.883 ns (runs/b0_stepping.rst, With
+       and without fill).
    * - BR-2
      - Activ is at 25.58 % against 35 %, every free row site holds a filler
        cell, and a miss found after routing costs another layout.
@@ -455,9 +458,11 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
        cell stands.
      - Decaps (sg13g2_decap_4) before detailed routing, Activ filler of
        130,620 um2 in the GDS and the outline on prBoundary; the density
-       probe on the B0 GDS: every global rule but
-       the TopMetal2 minimum passes (Activ 39.68 %), and the 800 um windows
-       that reach into the notch fail, which only the chip can meet.
+       probe on the GDS of run B0-D: every global rule but
+       the TopMetal2 minimum passes (Activ 39.67 %), and the 800 um windows
+       that reach into the notch fail: the north-east one, 19.9 % in the L,
+       only the chip can meet; the second Activ window might yield to
+       denser Activ filler, not tried.
    * - BR-3
      - The 24 drivers of RR-2 passed a repair with a 20 % margin, because
        the per-layer fit follows the short nets.
@@ -465,10 +470,14 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
      - The 24 nets set a drive rule at global route (1.10 ns of estimated
        slew), from their estimated and extracted slews
        (runs/b0_slew_test_set.rst).
-     - Not met on B0. The rule flagged 118 drivers at global route, but
-       ``insert_buffer`` stopped with EST-0104 on the B0 database, so it
-       only resized (62); the round after detailed routing buffered 14
-       slow drivers and 22 clock pins (runs/b0_stepping.rst, Runs).
+     - The round after detailed routing of the signed-off layout (run
+       B0-D) inserts no buffer for slew, load or fanout: it sizes up two
+       clock drivers and five slow drivers, moves six single loads, and
+       adds 11 hold buffers; sign-off's slew and load pass. The rule at
+       global route is only half met: it flagged 118 drivers but could
+       only resize (62), since ``insert_buffer`` stopped with EST-0104 on
+       the B0 database, so four slow drivers without a stronger size and
+       eight load misses reached the round (runs/b0_slew_test_set.rst).
    * - BR-4
      - The power goal and a tighter spread pull the tree in opposite
        directions, and a spread over the whole block counts channels that
@@ -477,11 +486,11 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
      - The skew bound is on timed paths (0.30 ns at the slow corner), with
        no clock leaf round an SRAM end. The tree is sized down for power,
        and the registers loaded only on a ring request get clock gates.
-     - Power met: 48.82 mW against the goal of 53.0 (sign-off of
-       ``dmap_b0``). Skew not met: +0.914 ns worst at the slow corner,
-       17,498 pairs beyond 0.30 ns (``make skew-check``); no leaf runs round
-       an SRAM end, but sizing the tree undid the builder's balance inside
-       the branches.
+     - Power met: 48.79 mW against the goal of 53.0 (sign-off of
+       ``dmap_b0``, run B0-D). Skew not met: +0.863 ns worst at the slow
+       corner, 17,278 pairs beyond 0.30 ns (``make skew-check``); no leaf
+       runs round an SRAM end, but sizing the tree undid the builder's
+       balance inside the branches.
    * - BR-5
      - A tree with another insertion than 1.0 moves the port timing of the
        chip, and chains stitched afresh change the test patterns.
@@ -491,6 +500,6 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
        length within one flop; the integration note says that the patterns
        are regenerated.
      - Chains met (eight, every length equal to 1.0's). Insertion not met:
-       ``clk`` 2.808 / 1.770 / 1.200 ns against 2.178 / 1.393 / 0.954 ns;
+       ``clk`` 2.780 / 1.754 / 1.189 ns against 2.178 / 1.393 / 0.954 ns;
        three attempts in runs/b0_stepping.rst. The integration note gives
        the moved figures and says that patterns are regenerated.

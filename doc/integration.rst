@@ -40,28 +40,30 @@ What moved:
   SRAMs, and Activ filler lies where no cell stands. The GDS carries the
   outline of the L on prBoundary (189/0). The chip's fill step therefore
   leaves the block alone, as the LEF's obstructions already make it do.
-- Power: 48.82 mW at the typical corner on the same workload, against
+- Power: 48.79 mW at the typical corner on the same workload, against
   58.99 mW for 1.1, from the smaller tree and the new clock gates.
 
-Insertion delay of run B0-B, from ``make skew-check`` on its sign-off
-parasitics (mean over the register clock pins, midway between early and
-late), against 1.0:
+Insertion delay of run B0-D, the signed-off layout of 1.2, from ``make
+skew-check`` on its sign-off parasitics (mean over the register clock pins,
+midway between early and late), against 1.0:
 
 ====================  ============  ============  ============
 clock, corner         1.0 (ns)      1.2 (ns)      change (ns)
 ====================  ============  ============  ============
-``clk``, slow         2.178         2.808         +0.630
-``clk``, typical      1.393         1.770         +0.377
-``clk``, fast         0.954         1.200         +0.246
+``clk``, slow         2.178         2.780         +0.602
+``clk``, typical      1.393         1.754         +0.361
+``clk``, fast         0.954         1.189         +0.235
 ``ring_clk``, slow    0.807         0.888         +0.081
-``ring_clk``, typ     0.512         0.562         +0.050
+``ring_clk``, typ     0.512         0.563         +0.051
 ``ring_clk``, fast    0.344         0.379         +0.035
 ====================  ============  ============  ============
 
-Release 1.2 is not signed off (README, Release 1.2). Until it is, the chip
-keeps 1.0 or 1.1, and these figures say what a chip built with B0 would
-have to take up: a ``clk`` about 0.6 ns later at the slow corner than the
-tree that the chip balanced against 1.0.
+Release 1.2 is signed off as level ``dmap_b0`` (README, Release 1.2), but
+its insertion misses our own target of 50 ps from 1.0. A chip that drops
+B0 in place of 1.0 or 1.1 takes a ``clk`` about 0.6 ns later at the slow
+corner than the tree that it balanced against 1.0: it balances its own
+tree against these figures, or takes the port timing from the hand-off
+SDCs and Liberty views of 1.2, which count from the mean arrival of B0.
 
 Release 1.1
 -----------
@@ -488,14 +490,11 @@ the kit's -55 C one.
 Limitations and open items
 --------------------------
 
-- R8 is not signed off yet. ``make signoff`` on R8 gave ``SIGNOFF PASS``
-  from the sign-off command, and the hand-off SDC check, the clone check,
-  the scan shift, the reset check and the update loop passed, but ``make
-  metal-eco-check`` failed: it cannot connect a spare buffer, because the
-  spare gates are dont_touch (``ODB-0370 Attempt to disconnect term A of
-  dont_touch instance spare_0_11_buf_4``). Until the whole command passes,
-  the signed-off design is R6 (commit e50d9b9).
-- The ``clk`` register arrivals spread over 1.006 ns at the slow corner on
+- Release 1.2 (B0): the clock insertion is later than 1.0's (table under
+  Release 1.2), the register-pair skew reaches +0.863 ns at the slow
+  corner against our own bar of 0.30 ns, and the kit's 800 um density
+  windows that reach into the notch fail on the block alone (runs/b0_stepping.rst).
+- Releases 1.0 and 1.1: the ``clk`` register arrivals spread over 1.006 ns at the slow corner on
   R8 (R6: 0.93 ns), while the mean insertion fell from 2.80 to 2.18 ns.
   31 clock pins arrive late, up to 2.80 ns: bank 5's table word registers,
   one clone of ``s10_valid`` and one spare flop. Their leaf was moved across
@@ -515,5 +514,5 @@ Limitations and open items
 A change after hand-off no longer needs the whole design routed again. The
 ECO round routes only the changed nets and their neighbours (140 nets on
 R8, doc/floorplan.rst, ECO on the routed design). A metal-only change with
-a spare gate has to release its dont_touch before rewiring it, which is
-where ``make metal-eco-check`` stops on R8.
+a spare gate has to release its dont_touch before rewiring it, as ``make
+metal-eco-check`` does on R8 (3 nets routed again, 0 violations).

@@ -20,7 +20,10 @@ Changes
   corridor, sized down for power and balanced at the trunk. No branch
   reaches into another channel round the end of an SRAM (RR-1).
 - A drive rule at global route, set by the 24 drivers that the round after
-  detailed routing of 1.0 still buffered (RR-2).
+  detailed routing of 1.0 still buffered, and a round after detailed
+  routing that inserts no buffer for slew, load or fanout: it sizes
+  drivers up and moves single loads, and repairs the hold and removal of
+  the test modes too (RR-2).
 - Decap cells in the free row sites, metal fill on Metal1 to Metal5 and
   TopMetal1 in the database, and Activ filler and the prBoundary outline in
   the GDS. Sign-off extracts with rules that carry the fill's coupling.
@@ -30,17 +33,20 @@ Changes
 Figures
 ~~~~~~~
 
-Run B0-B (flow of commit 94e4f60), its sign-off and own checks:
+Run B0-D (stages up to detailed routing of commit 94e4f60, round after it
+of commit 876964d), its sign-off (``SIGNOFF PASS dmap_b0: 32 passed``) and
+own checks:
 
 =====================================  =====================================
 figure                                 release 1.2
 =====================================  =====================================
-power, typical corner, workload        48.82 mW (1.1: 58.99 mW)
-setup, slow corner                     -0.107 ns, 12 endpoints
-hold                                   func met; shift and capture -0.124 ns
-``clk`` mean insertion, slow           2.808 ns (1.0: 2.178 ns)
-``clk`` spread, slow                   1.217 ns (1.0: 1.006 ns)
-worst register-pair skew, slow         +0.914 ns (bar 0.30 ns)
+power, typical corner, workload        48.79 mW (1.1: 58.99 mW)
+setup, slow corner                     +0.154 ns
+hold, fast corner, every mode          +0.043 ns
+clock-pin slew, typical corner         126.2 ps (bar 150 ps)
+``clk`` mean insertion, slow           2.780 ns (1.0: 2.178 ns)
+``clk`` spread, slow                   1.390 ns (1.0: 1.006 ns)
+worst register-pair skew, slow         +0.863 ns (own bar 0.30 ns)
 scan chains                            8, lengths as 1.0
 LEF pins                               those of 1.0
 =====================================  =====================================
@@ -48,16 +54,23 @@ LEF pins                               those of 1.0
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Release 1.2 is not signed off, and the chip keeps 1.0 or 1.1 until it
-is. The layout misses setup (-0.107 ns), the slew and load limits (28 and
-6 pins), the clock-pin slew at the typical corner (13 pins at up to
-222.5 ps), hold in the test modes from ``scan_in[1]`` and the removal of
-``rst_n`` at the fast corner, and the router's spacing rules along one
-trunk net. The clock insertion is 0.63 ns later than 1.0's at the slow
-corner, the register-pair skew reaches 0.914 ns, and the round after
-detailed routing still inserts buffers. The power goal, the footprint, the
-views, the chains and the verification of the RTL are met. The README's
-Open list and ``signoff/pending`` give each item with its cause.
+- The clock insertion is later than 1.0's: ``clk`` by 0.60 ns at the slow
+  corner, 0.36 ns at the typical and 0.24 ns at the fast one, and
+  ``ring_clk`` by 0.08, 0.05 and 0.04 ns. A chip that balanced its tree
+  against 1.0 has to take the figures of the views of 1.2
+  (doc/integration.rst, Release 1.2). The own target of 50 ps is not met.
+- The register-pair skew reaches +0.863 ns at the slow corner against our
+  own bar of 0.30 ns; sign-off's timing passes with it.
+- The kit's density windows of 800 um that reach into the notch of the L
+  fail on the block alone; only the chip, which fills the notch, can meet
+  them. Every global density rule but the TopMetal2 minimum passes.
+- The drive rule at global route resizes but cannot insert a buffer on the
+  B0 database (EST-0104), so four slow drivers without a stronger size and
+  eight load misses reach the round after detailed routing, which sizes and
+  moves instead.
+
+The README's Open list and ``signoff/pending`` give each item with its
+cause.
 
 Release 1.1
 -----------

@@ -586,4 +586,7 @@ both freeze faults caught (``freeze_blocks_fill`` by ``workload``,
 of 1.1 in the ring node (``waiting_apply`` held at 1 in the apply request
 term and ``write_access`` inverted), for the reasons given under Surviving
 mutants. No run fails and no line or branch is left uncovered, so nothing of
-the bench stands open for B0.
+the bench stands open for B0. On the signed-off layout of 1.2 (run B0-D),
+sign-off's gate-level runs of the final netlist pass (24 items), and the
+scan shift through all eight chains and the four-state reset check on RTL
+and netlist pass (runs/b0_stepping.rst, Own checks).

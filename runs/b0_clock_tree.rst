@@ -185,37 +185,58 @@ After: stepping B0
 ------------------
 
 ``make skew-check SKEW_SIGNOFF=build/signoff/dmap_b0`` on the sign-off of
-run B0-B (runs/b0_stepping.rst) covers 7,743 endpoints and 88,243 register
-pairs, and fails the skew bar and five of the six insertion bars:
+run B0-D, the signed-off layout of release 1.2 (runs/b0_stepping.rst),
+covers 7,743 endpoints and 88,243 register pairs, and fails the skew bar
+and five of the six insertion bars. The column B0-B is the run before,
+whose tree B0-D keeps; the round after detailed routing of B0-D sized two
+leaf drivers up and laid one trunk net again on the default rule.
 
-======================  =========  ===============  ===============
-figure                  corner     release 1.1      stepping B0
-======================  =========  ===============  ===============
-worst skew (bar 0.30)   slow       +0.806 ns FAIL   +0.914 ns FAIL
-pairs beyond 0.30 ns    slow       11,776           17,498
-worst skew              typical    +0.628 ns        +0.582 ns
-worst skew              fast       -0.520 ns        +0.416 ns
-``clk`` insertion       slow       2.177 ns         2.808 ns FAIL
-``clk`` insertion       typical    1.391 ns         1.770 ns FAIL
-``clk`` insertion       fast       0.953 ns         1.200 ns FAIL
-``ring_clk`` insertion  slow       0.806 ns         0.888 ns FAIL
-``ring_clk`` insertion  typical    0.512 ns         0.562 ns FAIL
-``ring_clk`` insertion  fast       0.343 ns         0.379 ns
-``clk`` spread          slow       1.008 ns         1.217 ns
-``clk`` spread          typical    0.765 ns         0.745 ns
-``clk`` spread          fast       0.619 ns         0.512 ns
-======================  =========  ===============  ===============
+======================  =========  ===============  ===============  ===============
+figure                  corner     release 1.1      B0-B             B0-D (1.2)
+======================  =========  ===============  ===============  ===============
+worst skew (bar 0.30)   slow       +0.806 ns FAIL   +0.914 ns FAIL   +0.863 ns FAIL
+pairs beyond 0.30 ns    slow       11,776           17,498           17,278
+worst skew              typical    +0.628 ns        +0.582 ns        +0.517 ns
+worst skew              fast       -0.520 ns        +0.416 ns        +0.379 ns
+``clk`` insertion       slow       2.177 ns         2.808 ns FAIL    2.780 ns FAIL
+``clk`` insertion       typical    1.391 ns         1.770 ns FAIL    1.754 ns FAIL
+``clk`` insertion       fast       0.953 ns         1.200 ns FAIL    1.189 ns FAIL
+``ring_clk`` insertion  slow       0.806 ns         0.888 ns FAIL    0.888 ns FAIL
+``ring_clk`` insertion  typical    0.512 ns         0.562 ns FAIL    0.563 ns FAIL
+``ring_clk`` insertion  fast       0.343 ns         0.379 ns         0.379 ns
+``clk`` spread          slow       1.008 ns         1.217 ns         1.390 ns
+``clk`` spread          typical    0.765 ns         0.745 ns         0.829 ns
+``clk`` spread          fast       0.619 ns         0.512 ns         0.531 ns
+======================  =========  ===============  ===============  ===============
 
-The ten worst pairs at the slow corner all capture in the corridor late,
-from registers of P0's and P1's channels: rank 1 is
-``u_context.g_decision[1].s05_point[7]`` (P1 channel, 2.370 ns) into
-``u_update_ctrl.writeback_context[1]`` (corridor, 3.284 ns), +0.914 ns, and
-ranks 2 to 10 are CORDIC registers of P0's channel (2.104 ns) into the
-decision registers of ``u_context.g_decision[0]`` (2.957 ns), +0.852 to
-+0.854 ns, all with over 5 ns of setup slack. The largest groups beyond the
-bar are the lanes into the max-log unit in the corridor (-0.43 to -0.62 ns)
-and the bank registers of P1 and P2 from the context and update control
-(-0.65 to -0.74 ns). The branches were balanced by their mean arrivals
-only, and the tree's sizing and the moved gates left each branch's gated
-and ungated registers up to 1.2 ns apart, so the spread grew although no
-leaf runs round an SRAM end.
+The ten worst pairs of B0-D at the slow corner (launch to capture, from
+the check's report):
+
+====  =========  ==========================================================  ==========================================================
+rank  skew       launch (arrival)                                            capture (arrival)
+====  =========  ==========================================================  ==========================================================
+1     +0.863 ns  ``u_cordic.s04_point[8]`` (P0 channel, 1.922 ns)            ``g_bank[0].u_bank.s09_read_point[25]`` (2.785 ns)
+2     -0.837 ns  ``u_context.g_decision[0].s05_point[10]`` (2.755 ns)         ``u_cordic.s04_cordic_x[7]`` (1.918 ns)
+3     +0.835 ns  ``u_cordic.s04_point[10]`` (1.920 ns)                       ``u_context.g_decision[0].s05_point[10]`` (2.755 ns)
+4     +0.833 ns  ``u_cordic.s04_point[0]`` (1.921 ns)                        ``u_context.g_decision[0].s05_point[0]`` (2.754 ns)
+5     -0.832 ns  ``u_context.g_decision[0].s05_point[0]`` (2.754 ns)          ``u_cordic.s04_point[6]`` (1.922 ns)
+6     +0.832 ns  ``u_cordic.s04_point[8]`` (1.922 ns)                        ``u_context.g_decision[0].s05_point[8]`` (2.754 ns)
+7     +0.832 ns  ``u_cordic.s04_point[4]`` (1.922 ns)                        ``u_context.g_decision[0].s05_point[4]`` (2.754 ns)
+8     +0.783 ns  ``u_context.g_decision[1].s05_decision[0]`` (corridor       ,  ``u_update_ctrl.writeback_context[0]`` (corridor,
+                 2.374 ns)                                                   3.156 ns)
+9     -0.757 ns  ``g_bank[1].u_bank.s09_read_point[17]`` (2.679 ns)           ``u_cordic.s04_point[8]`` (1.922 ns)
+10    +0.748 ns  ``u_cordic.s04_point[1]`` (1.919 ns)                        ``u_context.g_decision[0].s05_point[1]`` (2.668 ns)
+====  =========  ==========================================================  ==========================================================
+
+Every one of them has over 4.7 ns of setup slack; pairs 2, 5 and 9 end on
+a scan input (SCD). The CORDIC registers of stage 4 behind their clock
+gate ``u_cordic.u_gate_s04`` arrive at 1.92 ns, where B0-B's list had
+CORDIC registers at 2.10 ns. The round after detailed routing gave the
+driver of that gate's leaf net (``clkbuf_leaf_0_clk_branch_corridor0``)
+the next size, since the gate's clock pin was the slowest of the layout
+(0.235 ns at the slow corner); we did not time that change alone. The largest groups beyond the bar are still the
+lanes into the max-log unit in the corridor and the bank registers of P1
+and P2 from the context and update control. The branches were balanced by
+their mean arrivals only, and the tree's sizing and the moved gates left
+each branch's gated and ungated registers up to 1.4 ns apart, so the spread
+grew although no leaf runs round an SRAM end.

@@ -225,30 +225,31 @@ Not checked
 Stepping B0
 -----------
 
-The sign-off of run B0-B (level ``dmap_b0``, runs/b0_stepping.rst) gives
-48.82 mW on the same workload at the typical corner, 10.17 mW below 1.1 and
-4.18 mW under the goal. ``python3 scripts/power_groups.py
+The sign-off of run B0-D, the signed-off layout of release 1.2 (level
+``dmap_b0``, runs/b0_stepping.rst), gives 48.79 mW on the same workload at
+the typical corner, 10.20 mW below 1.1 and 4.21 mW under the goal (run B0-B,
+the same tree before the new round after detailed routing: 48.82 mW). ``python3 scripts/power_groups.py
 build/signoff/dmap_b0`` splits it as follows.
 
-Power of dmap_b0 by group, typical corner, workload (power_mw 48.82)
+Power of dmap_b0 by group, typical corner, workload (power_mw 48.79)
 
 ===================================  ======  ========  =========  =======  ==========  =====
 group                                cells   internal  switching  leakage  total (mW)  %
 ===================================  ======  ========  =========  =======  ==========  =====
 SRAMs                                     8     16.36       0.07     0.00       16.43   33.7
-clock tree buffers, buf_8               546      3.80       2.33     0.00        6.13   12.6
-clock tree buffers, buf_2               413      0.68       0.98     0.00        1.66    3.4
-clock tree buffers, buf_16              101      0.53       0.32     0.00        0.85    1.7
-clock tree buffers, buf_4                76      0.12       0.22     0.00        0.34    0.7
+clock tree buffers, buf_8               544      3.79       2.33     0.00        6.12   12.5
+clock tree buffers, buf_2               413      0.68       1.00     0.00        1.69    3.5
+clock tree buffers, buf_16              103      0.55       0.36     0.00        0.91    1.9
+clock tree buffers, buf_4                54      0.08       0.16     0.00        0.23    0.5
 clock tree dummy loads                  177      0.08       0.00     0.00        0.08    0.2
 clock gates                              46      0.20       0.04     0.00        0.24    0.5
 flops behind a clock gate              2539      8.81       0.93     0.00        9.74   20.0
 flops clocked every cycle, clk          227      1.47       0.12     0.00        1.59    3.3
 flops clocked every cycle, ring_clk     347      0.37       0.00     0.00        0.38    0.8
-hold buffers                            216      0.05       0.01     0.00        0.07    0.1
-logic                                 35855      3.63       7.64     0.00       11.27   23.1
-fill and decap                       114425      0.00       0.00     0.03        0.03    0.1
-total                                154976     36.11      12.67     0.04       48.82  100.0
+hold buffers                            220      0.06       0.02     0.00        0.08    0.2
+logic                                 35820      3.63       7.64     0.00       11.27   23.1
+fill and decap                       114477      0.00       0.00     0.03        0.03    0.1
+total                                154975     36.08      12.68     0.04       48.79  100.0
 ===================================  ======  ========  =========  =======  ==========  =====
 
 Power of dmap_b0 by unit (mW)
@@ -256,9 +257,9 @@ Power of dmap_b0 by unit (mW)
 ===============  =====  ===========  ==========  =====  ==================  =====  =====
 unit             flops  gated flops  free flops  logic  gates, SRAMs, tree  total  %
 ===============  =====  ===========  ==========  =====  ==================  =====  =====
-banks              917         2.21        0.00   3.59               16.51  22.30   45.7
+banks              917         2.20        0.00   3.59               16.51  22.30   45.7
 lanes              702         4.60        0.25   4.83                0.08   9.77   20.0
-input               20         0.00        0.16   0.12                0.00   0.28    0.6
+input               20         0.00        0.16   0.13                0.00   0.29    0.6
 CORDIC             208         0.81        0.07   0.48                0.03   1.39    2.8
 slicer               0         0.00        0.00   0.07                0.00   0.07    0.1
 context             45         0.09        0.07   0.07                0.01   0.24    0.5
@@ -269,16 +270,16 @@ init                10         0.00        0.06   0.00                0.00   0.0
 ring node          696         0.02        1.04   0.03                0.01   1.11    2.3
 resets               4         0.00        0.01   0.00                0.00   0.01    0.0
 scan and spares     28         0.00        0.16   0.13                0.00   0.29    0.6
-clock tree           0         0.00        0.00   0.00                9.07   9.07   18.6
+clock tree           0         0.00        0.00   0.00                9.03   9.03   18.5
 fill and decap       0                                                       0.03    0.1
-total             3113                                                      48.82  100.0
+total             3113                                                      48.79  100.0
 ===============  =====  ===========  ==========  =====  ==================  =====  =====
 
 Against the plan: the tree with its dummy loads fell from 17.62 to
-9.07 mW (8.55 mW saved against the 5.0 mW planned), since the buffers above
+9.03 mW (8.59 mW saved against the 5.0 mW planned), since the buffers above
 the leaves were sized down as well as the leaves. The registers loaded on a
 ring request now sit behind their gates: the bank table words are among
 the gated flops, and the ring node's clk flops clocked every cycle fell
 from 2.46 to 1.04 mW. Logic rose from 10.20 to 11.27 mW, while the block's
-switching power fell from 14.03 to 12.67 mW; both are measured with the
+switching power fell from 14.03 to 12.68 mW; both are measured with the
 fill's coupling, which the extraction rules of each corner carry.

@@ -190,8 +190,23 @@ It resized 62 of them, but ``insert_buffer`` stopped with EST-0104
 (inconsistent parasitics state) on the B0 database, in the global-route
 step and in the step of its own alike, while the same script buffered 32
 drivers on the 1.0 database. The step now lists such drivers instead of
-stopping, and 55 stayed over the rule (``5_1_grt_drive_rule.txt``). The
-round after detailed routing then buffered 14 slow drivers, among them four
-bank table-word registers at 1.64 to 2.41 ns, so the target (no buffer
-inserted after detailed routing) is not met on B0. We did not trace the
-cause of EST-0104.
+stopping, and 55 stayed over the rule (``5_1_grt_drive_rule.txt``). We did
+not trace the cause of EST-0104.
+
+After detailed routing, with sign-off's extraction rules at the slow
+corner, nine signal drivers of that route were over the 1.5 ns of 1.0's
+round (worst ``g_bank[3].u_bank.table_word[26]``, 2.41 ns) and none was
+over the kit's 2.507 ns. The round of run B0-B buffered them and came out
+worse; the round of runs B0-C and B0-D buffers nothing for slew, load or
+fanout. In B0-D it gives the five of them that have a stronger size one
+(``sg13g2_sdfrbpq_1`` to ``_2``, 0.84 to 1.22 ns after), and leaves four
+without one (``_55010_`` ``sg13g2_a21o_2`` 1.60 ns, ``_65088_`` and
+``_65279_`` ``sg13g2_nor2_2`` 1.83 and 1.96 ns, ``_73922_``
+``sg13g2_xor2_1`` 1.78 ns), listed in its report. Sign-off's slew and load
+checks pass on that layout. So the round after detailed routing meets its
+target (no buffer for slew, load or fanout), but the rule at global route
+did not catch every slow driver: it cannot buffer on B0, and the four
+drivers above, and the capacitance of five SRAM output nets and one
+``sg13g2_nor2_2`` net, were left to the round, which moved their single
+loads. The estimated and extracted slews of the 24 nets of the test set
+were not read again on B0.

@@ -75,8 +75,9 @@ Fill
 - Decap: ``flow/decap.tcl`` fills the free row sites with
   ``sg13g2_decap_4`` before detailed routing, which carries more Activ for
   its area than ``sg13g2_decap_8``. Gaps under four sites keep the plain
-  fill cells. The ECO round takes out and puts back only the plain fill,
-  so the decaps stay where the router found them.
+  fill cells. The round after detailed routing takes out every filler and
+  decap, so that its new and resized cells find room, and puts the decaps
+  back (``flow/decap.tcl``) before its own detailed routing.
 - Metal: ``flow/fill_stage.tcl`` runs ``flow/metal_fill.tcl`` on the
   database after the ECO round, in place of the flow's fill step. Metal1
   to Metal5 and TopMetal1 are filled in tiles by ``density_fill`` with the
@@ -96,6 +97,35 @@ Fill
   ``signoff/dmap_b0.toml``) use them. The factors are committed in
   ``signoff/dmap_b0_fill_factors.txt``, and sign-off compares them with
   those of the build (``[[rebuilt]]``).
+
+With and without fill
+~~~~~~~~~~~~~~~~~~~~~
+
+``make b0-nofill-compare`` runs sign-off's slack, clock, electrical and
+power checks on the layout of run B0-D once more, with the kit's nominal
+rules and corner spread alone (every fill factor 1), and ``make
+skew-check`` on that run. The fill stands in the database in both; only
+the extraction differs, since OpenRCX reads no fill shape
+(runs/b0_fill.rst).
+
+=======================================  ==================  ==================
+figure (sign-off's checks, run B0-D)     with fill           without fill
+=======================================  ==================  ==================
+setup, slow corner                       +0.154 ns           +0.226 ns
+hold, fast corner                        +0.043 ns           +0.038 ns
+worst slew, slow (SRAM ``A_DIN``)        0.570 ns            0.518 ns
+worst load, slow (SRAM ``A_DOUT``)       63.38 fF            59.36 fF
+worst clock-pin slew, typical            126.2 ps            118.1 ps
+power, typical corner, workload          48.79 mW            48.02 mW
+``clk`` mean insertion, slow             2.780 ns            2.718 ns
+``clk`` spread, slow                     1.390 ns            1.363 ns
+worst register-pair skew, slow           +0.863 ns           +0.883 ns
+register pairs beyond 0.30 ns, slow      17,278              17,116
+=======================================  ==================  ==================
+
+The fill costs 72 ps of setup, 4 fF on the most loaded SRAM output, 8 ps
+of clock-pin slew, 0.77 mW and 62 ps of ``clk`` insertion at the slow
+corner; hold moves the other way by 5 ps on another path.
 
 Insertion: three attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,88 +202,234 @@ The drive rule could resize but not buffer: on the B0 database
 ``insert_buffer`` stopped with EST-0104 (inconsistent parasitics state) in
 every session we tried, in the global-route step and in a step of its own,
 while the same script buffered 32 drivers on the 1.0 database. The round
-after detailed routing then buffered 14 slow drivers and 22 clock pins, and
-moved the decaps, so every net was routed again. That round came out worse
-than it went in (setup -0.114 ns against +0.040 ns), and the layout misses
-setup and the slew limits. RR-2 is therefore not answered by this layout:
-the round after detailed routing still inserts buffers.
+after detailed routing of B0-B then buffered 14 slow drivers and 22 clock
+pins, and its ``repair_design`` inserted three fanout buffers on nets that
+had no parasitics yet in its session (``fanout17749`` and ``fanout17751``
+came out at about 500 fF against 300). That round came out worse than it
+went in (setup -0.114 ns against +0.040 ns, 28 slew and 6 load misses).
 
-Clock figures of the final layout, flow's clock report (one corner a
-session), against release 1.0:
+Run B0-C: the round after detailed routing anew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================  ===========  ===========  ===========
-figure                  slow         typical      fast
-======================  ===========  ===========  ===========
-``clk`` mean, 1.0       2.178 ns     1.393 ns     0.954 ns
-``clk`` mean, B0        2.808 ns     1.770 ns     1.200 ns
-``clk`` spread, 1.0     1.006 ns     0.764 ns     0.618 ns
-``clk`` spread, B0      1.217 ns     0.745 ns     0.512 ns
-``ring_clk`` mean, 1.0  0.807 ns     0.512 ns     0.344 ns
-``ring_clk`` mean, B0   0.888 ns     0.562 ns     0.379 ns
-======================  ===========  ===========  ===========
+Run B0-C keeps every stage of B0-B up to detailed routing (their stage
+keys are unchanged, and a clean clone rebuilt ``5_1_grt.odb`` and
+``5_4_routed.odb`` with the same MD5) and replaces the round after it
+(``flow/eco_b0.tcl``, ``flow/eco_steps_b0.tcl``, ``flow/eco_b0.mk``). We
+first read the routed database with the sign-off's own extraction rules in
+all three modes and corners (``5_4_routed.odb``, one OpenSTA session a
+mode and corner, scripts in the build folder): setup +0.039 ns, hold
++0.002 ns in ``func``; 8 load misses at the slow corner (two bank table
+words, one ``sg13g2_nor2_2`` and five SRAM outputs at 65 to 71 fF against
+64 fF, each into one buffer about 200 um away); 3 clock pins over 150 ps
+at the typical corner (up to 167 ps); and in ``shift`` and ``capture``
+hold -0.136 ns into the ring node's apply synchronizer from ``scan_in[1]``,
+-0.05 ns into a bank's scan input and removal -0.046 ns of ``rst_n`` at the
+core reset synchronizer. The functional SDC that the round reads does not
+time the test modes. The round now:
 
-The fill factors of the final database (``signoff/dmap_b0_fill_factors.txt``)
-are Metal2 1.074, Metal3 1.167, Metal4 1.146 and Metal5 1.061.
+- buffers no clock pin and no slow driver (the steps of release 1.0 are
+  set off in ``flow/eco_b0.mk``), and gives the driver of each clock net
+  whose pins are slower than 0.20 ns at the slow corner the next size
+  (two ``sg13g2_buf_8`` to ``sg13g2_buf_16``);
+- gives each signal driver slower than 1.5 ns at the slow corner, the bar
+  of the round of 1.0, the weakest stronger size that brings it under
+  (five ``sg13g2_sdfrbpq_1`` to ``_2``); four drivers have no stronger
+  size (two ``sg13g2_nor2_2``, one ``sg13g2_xor2_1`` and one
+  ``sg13g2_a21o_2``, 1.60 to 1.96 ns) and stay, listed;
+- for each net over a slew or load limit, takes the weakest stronger size
+  of its driver that clears it, or else moves its single load to 0.6 of
+  its distance from the driver (the five buffers behind the SRAM outputs
+  and the load of the ``sg13g2_nor2_2``); a buffer would be listed as a
+  miss, and none was needed;
+- repairs setup by sizing and hold as before, and then the hold and
+  removal checks of ``shift`` on top of the functional SDC: ``scan_en``
+  and ``scan_mode`` at 1, and the ports that the shift SDC times against
+  ``clk`` given that input delay beside their functional one;
+- lays the trunk net ``clk_trunk_net_1_16842`` again on the default rule
+  (below, Sign-off).
+
+Its report (``5_4_eco.txt``):
+
+===========================================  ==================================  ==================================
+figure (the round's extraction)              run B0-B                            run B0-D
+===========================================  ==================================  ==================================
+before: setup, slow                          +0.040 ns                           +0.040 ns
+before: hold, fast (``func``)                +0.002 ns                           +0.002 ns
+before: load misses, slow                    8                                   8
+before: worst clock pin, slow                0.235 ns                            0.235 ns
+buffers for slew, load or fanout             14 slow drivers, 22 clock           none
+                                             pins, 8 by ``repair_design``
+cells resized                                5                                   15 (2 clock drivers, 5 slow
+                                                                                 drivers, 8 for setup)
+loads moved                                  none                                6
+hold buffers                                 7 (``func``)                        11 (8 ``func``, 3 ``shift``)
+nets routed again                            155                                 110 (85 changed by the edits)
+after: setup, slow                           -0.114 ns, 17 endpoints             +0.149 ns
+after: hold, slow and fast                   +0.041 / +0.005 ns                  +0.144 / +0.044 ns
+after: slew and load misses                  28 and 6                            0 and 0
+after: worst clock pin, slow                 0.367 ns                            0.184 ns
+===========================================  ==================================  ==================================
+
+The changed cells and nets are listed in ``5_4_eco_changes.txt``. Run B0-C
+was the same round without the stronger sizes for slow drivers: its
+sign-off read one load miss, 301.2 fF against 300 fF at the slow corner on
+``g_bank[2].u_bank.table_word[4]`` (``sg13g2_sdfrbpq_1``, 1.887 ns of
+slew), which the round's own extraction had under the limit. The bar of
+1.5 ns, kept from the round of 1.0 but met by sizes alone, takes that
+driver and four more like it to ``sg13g2_sdfrbpq_2`` (run B0-D).
+
+Clock figures of the final layout of run B0-D, flow's clock report (one
+corner a session), against release 1.0 and run B0-B:
+
+========================  ===========  ===========  ===========
+figure                    slow         typical      fast
+========================  ===========  ===========  ===========
+``clk`` mean, 1.0         2.178 ns     1.393 ns     0.954 ns
+``clk`` mean, B0-B        2.808 ns     1.770 ns     1.200 ns
+``clk`` mean, B0-D        2.780 ns     1.754 ns     1.189 ns
+``clk`` spread, 1.0       1.006 ns     0.764 ns     0.618 ns
+``clk`` spread, B0-B      1.217 ns     0.745 ns     0.512 ns
+``clk`` spread, B0-D      1.390 ns     0.829 ns     0.531 ns
+``ring_clk`` mean, 1.0    0.807 ns     0.512 ns     0.344 ns
+``ring_clk`` mean, B0-B   0.888 ns     0.562 ns     0.379 ns
+``ring_clk`` mean, B0-D   0.888 ns     0.563 ns     0.379 ns
+========================  ===========  ===========  ===========
+
+The fill factors of the final database of B0-D
+(``signoff/dmap_b0_fill_factors.txt``) are Metal2 1.068, Metal3 1.174,
+Metal4 1.147 and Metal5 1.059.
 
 Sign-off
 --------
 
-``signoff run signoff/dmap_b0.toml -j 6`` on run B0-B gave ``SIGNOFF FAIL
-dmap_b0: 25 passed; failed: routing, drc, slack, clocks, electrical,
-rebuilt, faults, record``. Two of those were of our making during the run:
-``rebuilt`` ran before the views of 1.2 were committed, and ``faults``
-read a ``signoff/pending`` that we edited while it ran. Run again on their
-own, ``--only rebuilt`` passed (21 of 21) and ``--only faults`` caught both freeze faults (2 of 2).
-The rest stands:
+``make signoff-b0 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` on run B0-D
+(commit 82771d3, whose views/b0 are those of this layout) gave::
 
-- ``slack``: setup -0.107 ns at the slow corner (12 endpoints, from
-  ``u_context.newest`` into bank 2's read register), hold -0.124 ns in shift
-  and capture from ``scan_in[1]`` into the first stage of the ring node's
-  apply synchronizer, removal of ``rst_n`` -0.037 ns at the fast corner.
-- ``electrical``: 28 pins over the slew limit (worst 3.142 ns at a bank
-  register behind antenna diode ``ANTENNA_28``), 6 drivers over 300 fF.
-- ``clocks``: 13 clock pins over 150 ps at the typical corner, worst
-  222.5 ps at ``spare_22_13_sdfrbpq_1``.
-- ``routing`` and ``drc``: 68 spacing markers (M2.b to M5.e) along the
-  trunk net ``clk_trunk_net_1``, which the round after detailed routing
-  laid again with its non-default rule. No fill or filler rule was broken,
-  and LVS passed on the filled GDS.
+  SIGNOFF PASS dmap_b0: 32 passed; not applicable: levels, record
 
-Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, frozen (ports, pins, pin order and outline of 1.0,
-TopVia2 and TopMetal2 empty), placement, macros, grid, antenna, power,
-ir, lvs, corners, parasitics, sdc, constrained, exceptions and goals
-(power 48.82 mW against 53.0). Figures: 40,543 placed cells, 555,800 um2 of
-cells, static drop 0.098 %, wire 2,145 mm.
+in modes ``func``, ``shift`` and ``capture`` at the slow, typical and fast
+corners, with the locked limits, the power goal and the [frozen] table
+(ports, pins, pin order and outline of 1.0, TopVia2 and TopMetal2 empty).
+Its 15 figures are recorded in runs/signoff.csv. From its report:
 
-Own checks on the B0 layout, run by the parts of ``make signoff-b0``: scan
-shift (2,947 flops on eight chains of the lengths of 1.0), four-state reset
-(RTL and netlist), electromigration, update loop (read registers +0.497 ns,
-A_DIN +0.551 ns), stage report (every stage within its window), floorplan
-rules (16, starting utilization 53.05 %), clone list (44 registers, 138
-clones) and the LEF pins against 1.0 pass. ``make skew-check`` fails
-(runs/b0_clock_tree.rst, After), and the density probe fails on the windows that reach into
-the notch and on the trunk net's spacing markers, while every global
-density rule but the TopMetal2 minimum passes (below). The
-hand-off SDC check was not run, since the sign-off it compares with failed.
-The run was not recorded with ``--record``.
+=====================================  ==========================================================
+figure                                 run B0-D
+=====================================  ==========================================================
+setup, slow corner                     +0.154 ns (a lane 5 square register)
+hold, fast corner, all three modes     +0.043 ns (a lane 1 distance register's scan input)
+removal, fast corner                   +0.124 ns (``ring_rst_n`` into the ring reset synchronizer)
+clock-pin slew, typical corner         126.2 ps worst, 0 of 3,113 pins over 150 ps
+slew and load, slow corner             0 pins over; worst SRAM ``A_DIN`` 0.570 of 0.595 ns,
+                                       SRAM ``A_DOUT`` 63.38 of 64 fF
+power, typical corner, workload        48.79 mW (goal at most 53.0; 1.1: 58.99 mW)
+static drop                            0.098 % (VSS), 0.090 % (VDD)
+routing, drc, lvs                      0 violations, 0 markers of 862 rules, LVS clean on the
+                                       filled GDS
+placed cells, cell area, wire          40,490; 555,304 um2; 2,143 mm
+=====================================  ==========================================================
+
+Earlier sign-off runs on the way:
+
+- Run B0-B: ``SIGNOFF FAIL dmap_b0: 25 passed``, on setup (-0.107 ns), the
+  test modes' hold (-0.124 ns) and the removal of ``rst_n``, 28 slew and 6
+  load misses, 13 clock pins over 150 ps, and 68 spacing markers along
+  ``clk_trunk_net_1``. That record put the markers on its round after
+  detailed routing, which had laid the net again with its rule. That was
+  wrong: the first round of B0-C left the trunk alone, and sign-off read
+  the same 66 markers of routing (Metal2 to Metal5, every one on
+  ``clk_trunk_net_1_16842``, which carries the trunk's rule of double
+  width and spacing). They come from detailed routing, whose own check
+  reported none. Why the router's check misses them on that net was not
+  traced.
+- Run B0-C, first round: slack, slew, load and clock-pin slew passed
+  (setup +0.093 ns, hold +0.044 ns, 48.79 mW); routing and drc failed on
+  the trunk markers alone.
+- Run B0-C, with the trunk net laid again on the default rule: routing
+  and drc passed; one load miss stayed (301.2 fF against 300 fF, above).
+
+Own checks
+~~~~~~~~~~
+
+``make signoff-b0`` then ran the project's own checks on the same layout:
+scan shift (2,947 flops on eight chains of the lengths of 1.0, 138 clones
+shifting with their originals), four-state reset (RTL and netlist),
+electromigration (worst 22.6 % of the Metal1 limit), update loop (read
+registers +0.494 ns, ``A_DIN`` +0.527 ns), stage report (every judged stage
+within its window), floorplan rules (16), utilization (56.49 % of the L,
+routed), clone list (44 registers, 138 clones), the hand-off SDC check of
+the views of 1.2 (within 0.005 ns of sign-off) and the LEF pins against 1.0
+all pass. Two fail, on our own targets: ``make skew-check``
+(runs/b0_clock_tree.rst, After) and the density probe, on the 800 um
+windows that reach into the notch alone (below). So ``make signoff-b0``
+ends with ``make signoff-b0: FAIL, see above`` although the sign-off
+passes.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/dmap_b0.toml -j 6 --release`` on the same build, with
+the B0-D figures written to runs/signoff.csv and only own rows in
+``signoff/pending``, gave ``SIGNOFF PASS dmap_b0: 33 passed; not
+applicable: levels``: nothing open, the record compared, and both freeze
+faults caught on copies of the build.
+
+Rebuild from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ac65ac3 next to the locked limits, with an empty
+build folder, an empty HOME, a bare PATH and 8 threads, was started at
+19:04 UTC, while the round after detailed routing was being rewritten in
+the working copy:
+
+- ``make signoff`` built and signed off levels ``dmap`` and ``dmap_eco1``
+  from the RTL: ``SIGNOFF PASS dmap: 32 passed; not applicable: frozen,
+  levels``, ``make signoff-dmap: every part passed``, ``SIGNOFF PASS
+  dmap_eco1: 33 passed; not applicable: levels``, ``make signoff-eco1:
+  every part passed``. It then started level ``dmap_b0`` with the round of
+  commit 04c4916, which the working copy had already replaced, and we
+  stopped it there.
+- Beside it, ``make b0-route`` built the B0 stages up to detailed routing
+  (19:05 to 20:30 UTC, detailed routing 3,758 s on a loaded machine).
+- The clone was fast-forwarded to commit 82771d3 (round, fill factors and
+  views of B0-D), and ``make signoff-b0`` (from 22:10 UTC) ran the round,
+  the finishing steps, the views, the sign-off and the own checks:
+  ``SIGNOFF FAIL dmap_b0: 32 passed; failed: record``, the record failing
+  only because runs/signoff.csv had no row for ``dmap_b0`` at that commit.
+  Its figures equal those recorded from the working build to the last
+  digit (setup 0.15374 ns, hold 0.04339 ns, 48.794 mW). Its own checks gave what they gave in the
+  working build: every check of 1.0, the hand-off SDC check and the LEF
+  pins pass, and ``make skew-check`` and the density probe fail on the
+  same figures (+0.863 ns and 17,278 pairs; the same six window markers),
+  so the call ended with ``make signoff-b0: FAIL, see above`` at 23:41 UTC.
+- Fast-forwarded to commit 8e9f7ff, which records those figures, ``signoff
+  run signoff/dmap_b0.toml`` gave ``SIGNOFF PASS dmap_b0: 33 passed; not
+  applicable: levels`` (23:14 to 23:49 UTC), the record check comparing
+  all 17 items with the committed figures.
+
+The routed, ECO, filled and final databases, the final DEF and the netlist
+of all three levels in the clone have the same MD5 as in the working build
+(``5_4_routed.odb``, ``5_route.odb``, ``6_1_fill.odb``, ``6_final.odb``,
+``6_final.def``, ``6_final.v``), and ``make b0-views-manifest-check`` in
+the clone passes against the committed views of 1.2. This is a rebuild of
+the three levels from a clean clone, but in three calls on a clone that
+moved with the commits, not one ``make signoff`` on one commit.
 
 Density
 ~~~~~~~
 
-``make b0-density-probe`` (the kit's density deck on the B0 GDS, with the
-drc rules) gives:
+``make b0-density-probe`` (the kit's density deck on the GDS of run B0-D,
+with the drc rules) gives:
 
 ==========  =========  ===========  =========
 layer       B0         1.1          minimum
 ==========  =========  ===========  =========
-Activ       39.68 %    25.58 %      35 %
-GatPoly     20.73 %    17.16 %      15 %
-Metal1      42.53 %    22.22 %      35 %
-Metal2      44.92 %    13.14 %      35 %
+Activ       39.67 %    25.58 %      35 %
+GatPoly     20.74 %    17.16 %      15 %
+Metal1      42.54 %    22.22 %      35 %
+Metal2      44.94 %    13.14 %      35 %
 Metal3      46.14 %    15.95 %      35 %
-Metal4      54.07 %    15.62 %      35 %
-Metal5      46.28 %    12.02 %      35 %
+Metal4      54.09 %    15.62 %      35 %
+Metal5      46.30 %    12.02 %      35 %
 TopMetal1   31.39 %    4.78 %       25 %
 TopMetal2   0.00 %     0.00 %       25 %
 ==========  =========  ===========  =========
@@ -261,20 +437,40 @@ TopMetal2   0.00 %     0.00 %       25 %
 The figures of 1.1 are over the bounding box, those of B0 over the L
 (prBoundary). The window rules AFil.g2 (two windows) and M1Fil.h to
 M5Fil.h (one window each, from (1194.88, 625.06)) fail: the deck divides by
-the whole 800 um window, and these reach into the notch.
+the whole 800 um window, and these reach into the notch. The markers stand
+at the windows' centres. The window from (1194.88, 625.06) has 19.9 % of
+its area in the L, so even a layer drawn solid there would leave it under
+the 25 % minimum: only the chip, which fills the notch, can meet it. The
+second Activ window, from (800.00, 625.06), has 59.5 % of its area in the
+L and would need 42 % of Activ there against the block's 39.67 %; denser
+Activ filler near the notch might meet it, which we did not try.
 
 Not done or not checked
 -----------------------
 
-- No rebuild from a clean clone, no ``--release`` and no ``--record`` of
-  level ``dmap_b0``; the hand-off SDC check of the views of 1.2 was not run.
-- The trials of the tree step (the first three lines of the insertion
-  table) ran from scripts in the build folder that are not kept.
+- The readings of the routed database before the round (all three modes
+  and corners with sign-off's rules) ran from scripts in the build folder
+  that are not kept; the figures are those that the round's own report
+  and the sign-off of B0-B repeat. The trials of the tree step (the first
+  three lines of the insertion table) likewise.
+- The cause of EST-0104 in ``insert_buffer`` on the B0 database, and why
+  the router's own check misses the spacing markers of the trunk net under
+  its rule, were not traced.
+- The four slow drivers without a stronger size (1.60 to 1.96 ns at the
+  slow corner) stay; the kit's limit is 2.507 ns and sign-off's slew and
+  load pass.
+- The second Activ density window (59.5 % in the L) was not tried with
+  denser Activ filler.
 - ``flow/cts_post_b0.tcl`` repeats the repair and report part of
   ``flow/cts_post.tcl``, which stays as it is so that release 1.0 keeps its
   stage keys, and the two sizing loops of ``flow/clock_sizing.tcl`` share
   their pin-slew search. Both are to be folded at the next change of the
-  tree step, which reruns the layout anyway.
-- The next layout has room to spend: the power is 4.18 mW under the goal,
+  tree step, which reruns the layout anyway. The round of B0 wraps
+  ``flow/eco.tcl`` (its ``repair_design``, ``repair_timing`` and
+  ``detailed_route`` calls) instead of repeating it, for the same reason;
+  its scan of slow signal drivers (``eco_b0::resize_slow_drivers``) repeats
+  the eight lines of ``flow/slow_drivers.tcl`` that pick them, which the
+  ECO key of 1.0 holds.
+- The next layout has room to spend: the power is 4.21 mW under the goal,
   which a tree with larger upper buffers, balanced inside each branch, can
   use for insertion and skew.

@@ -211,3 +211,27 @@ says sign-off. Cells are placed standard cells without fill.
      - 40,543 as sign-off counts them
      - 555,800 cells, 745,444 SRAM
 
+   * - B0-C, stepping B0
+     - round after detailed routing of f27fe51, then 3530b1d
+     - GDS with fill, views, whole sign-off twice: FAIL, first on the
+       trunk net's spacing markers alone, then on one load miss
+       (301.2 fF against 300)
+     - +0.093, then +0.162 (sign-off)
+     - 0
+     - +0.044 (sign-off, all modes)
+     - 0
+     - 66 spacing markers on ``clk_trunk_net_1``, then 0
+     - 
+     - 
+   * - B0-D, stepping B0 (release 1.2)
+     - stages to detailed routing of 94e4f60, round after it of 876964d,
+       views 82771d3
+     - GDS with fill, views, whole sign-off: SIGNOFF PASS, 32 passed,
+       recorded
+     - +0.154 (sign-off)
+     - 0
+     - +0.043 (sign-off, all modes)
+     - 0
+     - 0 (router, sign-off's routing check and KLayout deck)
+     - 40,490 as sign-off counts them
+     - 555,304 cells, 745,444 SRAM

@@ -17,15 +17,30 @@ corridor between them carries the clock trunk from the north edge.
 
 ## Status
 
-Release 1.2, stepping B0, is laid out and its views are committed, but it
-is **not signed off**: its sign-off fails on setup, slew, clock-pin slew,
-test-mode hold and routing spacing, and its clock insertion and skew miss
-their targets (Release 1.2, below). Its power, 48.82 mW, meets the goal of
-53.0 mW. The signed-off design is still release 1.1. CI passes at cb75b8d
-(858 s, seven parts, the lock, design and bench of `dmap_b0` among them);
-later commits change only documents.
+Release 1.2, stepping B0, is **signed off**: run B0-D gave `SIGNOFF PASS
+dmap_b0: 32 passed` in modes `func`, `shift` and `capture` at the slow,
+typical and fast corners, with the locked limits, the power goal (48.79 mW
+against at most 53.0) and the [frozen] footprint of 1.0, recorded in
+`runs/signoff.csv` (Release 1.2, below). `signoff run
+signoff/dmap_b0.toml --release` passes with nothing open and both freeze
+faults caught (33 passed). Its own targets for clock insertion,
+register-pair skew, the kit's density windows that reach into the notch
+and a drive rule at global route that buffers are not met (Open, below). `make signoff-b0`
+therefore ends with `FAIL, see above` from `make skew-check` and the
+density probe, although the sign-off passes. A clean clone next to the
+locked limits, with an empty HOME, rebuilt all three levels in three calls
+as the commits of this release landed (`runs/b0_stepping.rst`, Rebuild from
+a clean clone): `SIGNOFF PASS dmap: 32 passed` and `SIGNOFF PASS
+dmap_eco1: 33 passed` with every own check passing, and on commit 8e9f7ff
+`SIGNOFF PASS dmap_b0: 33 passed` with the recorded figures compared; every
+database, DEF and netlist of the three levels has the MD5 of this build.
+The figures of release 1.2 below come from the sign-off of run B0-D at
+commit 82771d3, which that clone repeated to the last digit.
+CI passes at 8e9f7ff in a clean clone with an empty HOME (1,113 s, "ci: 7
+passed, 0 failed", the lock, design and bench of `dmap_b0` among them); later
+commits change only documents.
 
-The design is **signed off** and released as 1.1 (below), on level
+Release 1.1 is **signed off** (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
 metal alone (`runs/eco1_learning_freeze.rst`). A write of 0 to SHIFT now
 freezes learning (`doc/interface.rst`, Learning freeze). The sign-off run of
@@ -87,37 +102,52 @@ of the change; where 1.1 keeps a figure of 1.0 the source says so.
 
 Release 1.2 is stepping B0, a new layout of the 1.1 function in the
 outline, pins and supply pins of release 1.0, built in the flow variant
-`b0` and signed off as level `dmap_b0` (`runs/b0_stepping.rst`). It is
-laid out but **not signed off**: run B0-B (flow of commit 94e4f60) misses
-setup and the slew limits after the round that follows detailed routing,
-and the sign-off of that layout fails (below). Its RTL is that of 1.1 with
-two power patches in `b0/` that clock the registers loaded only on a ring
-request through gates of their own; the locked bench passes on it.
+`b0` and signed off as level `dmap_b0` (`runs/b0_stepping.rst`). Its RTL
+is that of 1.1 with two power patches in `b0/` that clock the registers
+loaded only on a ring request through gates of their own; the locked bench
+passes on it. The layout is run B0-D: the stages of run B0-B up to
+detailed routing (flow of commit 94e4f60, unchanged since) and the round
+after detailed routing of commit 876964d, which sizes cells and moves
+loads instead of inserting buffers, repairs the test modes' hold, and lays
+one trunk net again on the default rule.
 
 ![routed layout of B0](doc/dmap_layout_b0.png)
 
-The picture is run B0-B, drawn by `make b0-layout-picture` (fill not
+The picture is run B0-D, drawn by `make b0-layout-picture` (fill not
 drawn). The `clk` trunk runs from the north pin down the corridor, and each
 channel and three bands of the corridor have a branch of their own.
 
-| target | goal | release 1.2, run B0-B | source |
+| target | goal | release 1.2, run B0-D | source |
 |---|---|---|---|
-| power, typical corner, workload | at most 53.0 mW (locked goal) | 48.82 mW (1.1: 58.99 mW) | sign-off, `dmap_b0` |
-| setup at 136 MHz, slow corner | met | -0.107 ns, 12 endpoints (a context register into bank 2's read register) | sign-off, `dmap_b0` |
-| hold, every corner and mode | met | func met; shift and capture -0.124 ns from `scan_in[1]` into a ring synchronizer; removal of `rst_n` -0.037 ns at the fast corner | sign-off, `dmap_b0` |
-| slew and load | within the limits | 28 pins over the slew limit, 6 drivers over 300 fF | sign-off, `dmap_b0` |
-| clock-pin slew, typical | at most 150 ps | 222.5 ps, 13 pins | sign-off, `dmap_b0` |
-| routing rules | clean | 68 spacing markers along the trunk net `clk_trunk_net_1`, which the round after detailed routing laid again | sign-off, `dmap_b0` |
-| LVS, frozen footprint, equivalence | pass | pass: ports, pins, pin order and outline of 1.0, TopVia2 and TopMetal2 empty | sign-off, `dmap_b0` |
+| sign-off of `dmap_b0`, modes func, shift and capture, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 32 passed; recorded in `runs/signoff.csv` | `make signoff-b0` |
+| power, typical corner, workload | at most 53.0 mW (locked goal) | 48.79 mW (1.1: 58.99 mW) | sign-off, `dmap_b0` |
+| setup at 136 MHz, slow corner | met | +0.154 ns | sign-off, `dmap_b0` |
+| hold and removal, every corner and mode | met | hold +0.043 ns, removal +0.124 ns (fast corner, all three modes) | sign-off, `dmap_b0` |
+| slew and load | within the limits | 0 pins over | sign-off, `dmap_b0` |
+| clock-pin slew, typical | at most 150 ps | 126.2 ps | sign-off, `dmap_b0` |
+| routing rules, DRC, LVS on the filled GDS | clean | clean | sign-off, `dmap_b0` |
+| frozen footprint against 1.0, equivalence | pass | pass: ports, pins, pin order and outline of 1.0, TopVia2 and TopMetal2 empty | sign-off, `dmap_b0` |
 | bench, coverage, mutants, freeze faults on the B0 RTL | pass | pass: 12 entries, 100 % lines and branches, 29 of 30 mutants, both faults caught | sign-off, `dmap_b0` |
-| skew of every timed register pair, slow corner | within 0.30 ns | +0.914 ns worst, 17,498 pairs beyond | `make skew-check` |
-| mean insertion against 1.0 | within 50 ps at every corner | `clk` 2.808 / 1.770 / 1.200 ns (1.0: 2.178 / 1.393 / 0.954); `ring_clk` 0.888 / 0.562 / 0.379 ns (1.0: 0.807 / 0.512 / 0.344) | `make skew-check` |
-| spread of `clk`, slow corner | reported | 1.217 ns (1.0: 1.006 ns) | `make skew-check` |
-| buffers inserted after detailed routing | none | 14 slow drivers and 22 clock pins | flow's ECO report |
-| density rules of the kit | all but the TopMetal2 minimum | every global rule but the TopMetal2 minimum passes: Activ 39.68 %, Metal1 to Metal5 42.5 to 54.1 %, TopMetal1 31.39 %, GatPoly 20.73 %; the 800 um windows that reach into the notch fail (2 of Activ, 1 each of Metal1 to Metal5) | `make b0-density-probe` |
+| release run, nothing open | pass | SIGNOFF PASS, 33 passed, nothing open, both freeze faults caught | `signoff run signoff/dmap_b0.toml --release` |
+| buffers inserted after detailed routing for slew, load or fanout | none | none: 15 cells sized up (2 clock drivers, 5 slow drivers, 8 for setup), 6 loads moved, 11 hold buffers | flow's ECO report |
+| skew of every timed register pair, slow corner | within 0.30 ns | +0.863 ns worst, 17,278 pairs beyond | `make skew-check` |
+| mean insertion against 1.0 | within 50 ps at every corner | `clk` 2.780 / 1.754 / 1.189 ns (1.0: 2.178 / 1.393 / 0.954); `ring_clk` 0.888 / 0.563 / 0.379 ns (1.0: 0.807 / 0.512 / 0.344) | `make skew-check` |
+| spread of `clk`, slow corner | reported | 1.390 ns (1.0: 1.006 ns) | `make skew-check` |
+| density rules of the kit | all but the TopMetal2 minimum | every global rule but the TopMetal2 minimum passes: Activ 39.67 %, Metal1 to Metal5 42.5 to 54.1 %, TopMetal1 31.39 %, GatPoly 20.74 %; the 800 um windows that reach into the notch fail (2 of Activ, 1 each of Metal1 to Metal5) | `make b0-density-probe` |
 | scan chains | eight, lengths within one flop of 1.0 | eight, every length equal to 1.0's | views of 1.2 |
 | LEF pins | those of 1.0 | equal (84 pins) | `make b0-lef-pins-check` |
-| own checks of 1.0 | pass | scan shift, reset, electromigration, update loop (+0.497 ns), stage report, floorplan rules (53.05 % at the floorplan), clone list pass; hand-off SDC check not run | parts of `make signoff-b0` |
+| own checks of 1.0 | pass | scan shift, reset, electromigration, update loop (+0.494 ns), stage report, floorplan rules, utilization (56.49 % routed), clone list and hand-off SDCs pass | parts of `make signoff-b0` |
+
+- Closed: sign-off of `dmap_b0` in all three modes at every corner with
+  the power goal and the [frozen] footprint of 1.0, recorded; the round
+  after detailed routing without buffers for slew, load or fanout (RR-2's
+  target there); the test modes' hold and removal; the trunk net's
+  spacing; no clock leaf round an SRAM end (RR-1); fill in the database
+  and the GDS, seen by sign-off through per-corner extraction rules, and
+  compared with no fill (`make b0-nofill-compare`); the views of 1.2 with
+  the LEF pins of 1.0 and the hand-off SDC check; the own checks of 1.0 on
+  the B0 layout; CI runs the lock, design and bench of `dmap_b0`.
+- Open: see below.
 
 ## Release 1.1
 
@@ -178,46 +208,43 @@ would be 2000.16 by 1428.84 um; we kept the outline of the routed runs.
 
 ## Open
 
-Release 1.2 (stepping B0, run B0-B), each with its item in `signoff/pending`
-and its record in `runs/b0_stepping.rst`:
+Release 1.2 (stepping B0, run B0-D), each own target with its row in
+`signoff/pending` and its record in `runs/b0_stepping.rst`:
 
-- Sign-off of `dmap_b0` fails: setup -0.107 ns at the slow corner (12
-  endpoints), 28 pins over the slew limit and 6 drivers over 300 fF, 13
-  clock pins over 150 ps at the typical corner (up to 222.5 ps), hold
-  -0.124 ns in shift and capture from `scan_in[1]`, removal of `rst_n`
-  -0.037 ns at the fast corner, and 68 spacing markers along the trunk net
-  `clk_trunk_net_1`. The round after detailed routing made the layout worse
-  (setup +0.040 to -0.114 ns) while it buffered clock pins and slow drivers
-  and put the decaps back, and routed every net again.
-- RR-2 is not answered: the drive rule at global route could not buffer
-  (`insert_buffer` stops with EST-0104 on the B0 database, a fault of the
-  installed OpenROAD that we did not trace), so the round after detailed
-  routing still inserts 14 driver and 22 clock buffers.
-- Clock insertion: `clk` 2.808 / 1.770 / 1.200 ns at slow, typical and fast
-  against 1.0's 2.178 / 1.393 / 0.954 ns, `ring_clk` 0.888 / 0.562 / 0.379
-  against 0.807 / 0.512 / 0.344. Three attempts (trunk from the pin, gates
-  moved to their trees and their first buffer sized, the corridor split in
-  three) left every tree that met the power goal above 2.6 ns; the gated
-  branches set the depth.
-- Register-pair skew: +0.914 ns worst at the slow corner, 17,498 pairs over
-  0.30 ns. The branches are balanced by their means, but sizing the tree
-  and moving the gates undid the builder's balance inside each branch.
-  The spread of `clk` is 1.217 ns (1.0: 1.006 ns). No clock leaf runs round
-  an SRAM end, since each channel has its own branch.
-- Density: the kit's density rules pass on the B0 GDS in every global figure
-  but the TopMetal2 minimum (Activ 39.68 %, Metal1 to Metal5 42.5 to
-  54.1 %, TopMetal1 31.39 %), but the deck judges an 800 um window by its
-  whole area, and the windows that reach into the notch of the L fail (two
-  of Activ, one each of Metal1 to Metal5, the north-east one 80 % notch).
-  Only the chip, which fills the notch, can meet them, so `make
-  b0-density-probe` fails; it also repeats the spacing markers of the
-  trunk net.
-- Not done in this release: the rebuild of the three levels from a clean
-  clone, `--release` of `dmap_b0`, the hand-off SDC check of the views of
-  1.2 (it compares with a sign-off that failed), and a `--record` of the
-  B0 sign-off. The other own checks of 1.0 pass on the B0 layout (scan
-  shift, reset, electromigration, update loop, stage report, floorplan
-  rules, clone list).
+- Clock insertion (own target, three attempts): `clk` 2.780 / 1.754 /
+  1.189 ns at slow, typical and fast against 1.0's 2.178 / 1.393 /
+  0.954 ns, `ring_clk` 0.888 / 0.563 / 0.379 against 0.807 / 0.512 /
+  0.344 (the fast corner of `ring_clk` is within 50 ps). Three attempts
+  (trunk from the pin, gates moved to their trees and their first buffer
+  sized, the corridor split in three) left every tree that met the power
+  goal above 2.6 ns; the gated branches set the depth. The chip takes the
+  figures of the views of 1.2 (`doc/integration.rst`, Release 1.2).
+- Register-pair skew (own target, three attempts): +0.863 ns worst at the
+  slow corner, 17,278 pairs over 0.30 ns. The branches are balanced by
+  their means, but sizing the tree and moving the gates undid the
+  builder's balance inside each branch. The spread of `clk` is 1.390 ns
+  (1.0: 1.006 ns). No clock leaf runs round an SRAM end, since each
+  channel has its own branch. Sign-off's timing passes with this skew.
+- Density (own target): the kit's density rules pass on the B0 GDS in
+  every global figure but the TopMetal2 minimum (Activ 39.67 %, Metal1 to
+  Metal5 42.5 to 54.1 %, TopMetal1 31.39 %), but the deck judges an 800 um
+  window by its whole area, and the windows that reach into the notch of
+  the L fail (two of Activ, one each of Metal1 to Metal5). The north-east
+  one has only 19.9 % of its area in the L, so only the chip, which fills
+  the notch, can meet it; the second Activ window (59.5 % in the L) might
+  be met by denser Activ filler near the notch, which we did not try. `make
+  b0-density-probe` fails on these windows alone.
+- Drive rule at global route (own target): it resizes but cannot buffer,
+  since `insert_buffer` stops with EST-0104 on the B0 database (a fault of
+  the installed OpenROAD that we did not trace), so four slow drivers
+  without a stronger size (1.60 to 1.96 ns, under the kit's 2.507 ns) and
+  eight load misses reached the round after detailed routing. That round
+  inserts no buffer for slew, load or fanout; it sizes and moves.
+- The trunk net `clk_trunk_net_1_16842` is laid again on the default rule
+  by the round after detailed routing: with the trunk's rule of double
+  width and spacing, detailed routing left 66 spacing markers along it
+  that sign-off's routing check and the kit's deck find and the router's
+  own check does not. We did not trace why.
 
 Releases 1.0 and 1.1:
 
@@ -225,7 +252,7 @@ Releases 1.0 and 1.1:
   release 1.1, which keeps the tree of 1.0 (1.006 ns; R6: 0.93 ns). 31 clock
   pins in P2's channel are reached round the end of an SRAM from a branch
   buffer in P1's channel (`runs/r8_second_layout.rst`); B0 removes the
-  cause but is not signed off.
+  cause (release 1.2).
 - Two mutants survive on the default draw (an apply-handshake term and a ring
   write decode); the reasons are in `doc/verification.rst`. The B0 RTL has
   the same two.
@@ -289,6 +316,7 @@ signoff/dmap_eco1.toml` (release 1.1) or `signoff run signoff/dmap.toml`
 | `make b0-sources`, `make b0-final` | the RTL, model, bench and vectors of 1.2 in `build/b0/src`; the B0 layout to GDS in the flow variant `b0` |
 | `make b0-views`, `make b0-views-commit` | the views of 1.2 in `build/b0/views`, and their copy into `views/b0/` |
 | `make signoff-b0` | release 1.2: the layout, its views, `signoff run signoff/dmap_b0.toml`, the own checks of 1.0, the clock skew and insertion (`make skew-check`), the LEF pins against 1.0 and the kit's density rules (`make b0-density-probe`) |
+| `make b0-nofill-compare` | sign-off's slack, clock, electrical and power checks and the skew check on the B0 layout with extraction rules that carry no fill, for the record's comparison (`build/b0/nofill`) |
 | `make skew-check` | launch-to-capture clock skew of every timed register pair in func, and the insertion and spread of each clock, at three corners, on a sign-off folder (`SKEW_SIGNOFF=`) |
 | `make release` | `signoff run --release` on the three levels, on the build that `make signoff` left |
 | `make density-probe` | the kit's density rules on a GDS (`DENSITY_CONFIG=`, default 1.1), which sign-off leaves out |
