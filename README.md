@@ -36,9 +36,9 @@ dmap_eco1: 33 passed` with every own check passing, and on commit 8e9f7ff
 database, DEF and netlist of the three levels has the MD5 of this build.
 The figures of release 1.2 below come from the sign-off of run B0-D at
 commit 82771d3, which that clone repeated to the last digit.
-CI passes at 8e9f7ff in a clean clone with an empty HOME (1,113 s, "ci: 7
-passed, 0 failed", the lock, design and bench of `dmap_b0` among them); later
-commits change only documents.
+CI passes in a clean clone with an empty HOME at 8ccb286 (1,034 s, "ci: 7
+passed, 0 failed", the lock, design and bench of `dmap_b0` among them) and
+at 8e9f7ff (1,113 s); later commits change only documents.
 
 Release 1.1 is **signed off** (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
