@@ -62,11 +62,25 @@ SIGNOFF_FLAGS ?=
 # has them to damage.
 EM_KEPT := build/checks/em/currents
 
+# The B0 layout and its views read nothing of the 1.0 build, so they are made in the background beside
+# releases 1.0 and 1.1, each flow at its own pinned thread count; their log is B0_LAYOUT_LOG. The sign-off of
+# B0 waits for both, since its [frozen] table reads the 1.0 final database. A failed background build shows
+# its log's end, and the sign-off of B0 then runs the missing stages again in the foreground.
+B0_LAYOUT_LOG := build/logs/b0_layout.log
+
 signoff:
-	@failed=0; \
+	@failed=0; start=$$SECONDS; mkdir -p $(dir $(B0_LAYOUT_LOG)); \
+	echo "make signoff: the B0 layout and views in the background, log $(B0_LAYOUT_LOG)"; \
+	$(MAKE) --no-print-directory b0-sources b0-rcx b0-views > $(B0_LAYOUT_LOG) 2>&1 & b0_layout=$$!; \
 	$(MAKE) --no-print-directory signoff-dmap || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
+	if wait $$b0_layout; then \
+	  echo "make signoff: B0 layout and views built after $$((SECONDS - start)) s"; grep '^flow: ' $(B0_LAYOUT_LOG); \
+	else \
+	  echo "make signoff: the B0 layout in the background failed, its log ends:"; tail -20 $(B0_LAYOUT_LOG); \
+	fi; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
+	echo "make signoff: took $$((SECONDS - start)) s"; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: three levels, every part passed"; else echo "make signoff: FAIL, see above"; fi; \
 	exit $$failed
 
