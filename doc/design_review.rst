@@ -461,8 +461,10 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
        probe on the GDS of run B0-D: every global rule but
        the TopMetal2 minimum passes (Activ 39.67 %), and the 800 um windows
        that reach into the notch fail: the north-east one, 19.9 % in the L,
-       only the chip can meet; the second Activ window might yield to
-       denser Activ filler, not tried.
+       only the chip can meet; the second Activ window is 1,637 um2
+       short (24.74 %), more than the kit's filler rules let its free
+       area hold, and needs decaps in its fill_4 sites, not made on 1.2
+       (runs/b0_stepping.rst, Density).
    * - BR-3
      - The 24 drivers of RR-2 passed a repair with a 20 % margin, because
        the per-layer fit follows the short nets.
@@ -478,6 +480,10 @@ scripts and the bank RTL, before any run. Five findings changed the plan.
        only resize (62), since ``insert_buffer`` stopped with EST-0104 on
        the B0 database, so four slow drivers without a stronger size and
        eight load misses reached the round (runs/b0_slew_test_set.rst).
+       Traced later to the rule's own cell swaps, which leave nets marked
+       for a new estimate; with a new estimate before each buffer the
+       rule buffered 63 and left none over it at global route, a remedy
+       not in the layout of 1.2.
    * - BR-4
      - The power goal and a tighter spread pull the tree in opposite
        directions, and a spread over the whole block counts channels that

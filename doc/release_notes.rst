@@ -62,12 +62,17 @@ Known limitations
 - The register-pair skew reaches +0.863 ns at the slow corner against our
   own bar of 0.30 ns; sign-off's timing passes with it.
 - The kit's density windows of 800 um that reach into the notch of the L
-  fail on the block alone; only the chip, which fills the notch, can meet
-  them. Every global density rule but the TopMetal2 minimum passes.
+  fail on the block alone. The north-east one only the chip, which fills
+  the notch, can meet; the second Activ window is 1,637 um2 of Activ short
+  of its 25 %, more than filler may add there, and would need decaps in
+  place of fill cells. Every global density rule but the TopMetal2 minimum
+  passes.
 - The drive rule at global route resizes but cannot insert a buffer on the
-  B0 database (EST-0104), so four slow drivers without a stronger size and
-  eight load misses reach the round after detailed routing, which sizes and
-  moves instead.
+  B0 database (EST-0104, raised because each cell swap that the rule tries
+  first leaves nets marked for a new estimate), so four slow drivers
+  without a stronger size and eight load misses reach the round after
+  detailed routing, which sizes and moves instead. The remedy, shown at
+  global route only, waits for the next layout.
 
 The README's Open list and ``signoff/pending`` give each item with its
 cause.

@@ -190,8 +190,55 @@ It resized 62 of them, but ``insert_buffer`` stopped with EST-0104
 (inconsistent parasitics state) on the B0 database, in the global-route
 step and in the step of its own alike, while the same script buffered 32
 drivers on the 1.0 database. The step now lists such drivers instead of
-stopping, and 55 stayed over the rule (``5_1_grt_drive_rule.txt``). We did
-not trace the cause of EST-0104.
+stopping, and 55 stayed over the rule (``5_1_grt_drive_rule.txt``).
+
+The cause of EST-0104 was traced afterwards, read-only, with
+``runs/probes/est0104.tcl`` on the B0 global-route database of run B0-D,
+one session for each case:
+
+==============================================  ==========================
+case                                            ``insert_buffer``
+==============================================  ==========================
+no swap before it                               passes
+``replace_cell`` on another driver before it    EST-0104
+the same swap, then the old cell back           EST-0104
+the swap, then ``estimate_parasitics`` again    passes
+==============================================  ==========================
+
+A ``replace_cell`` from Tcl leaves the nets it touched marked for a new
+estimate, and ``insert_buffer`` refuses to start while any net is so
+marked (inconsistent parasitics state). The drive rule tries a stronger
+size for every driver before it buffers, and swaps back where none
+suffices, so every buffer after the first swap failed. On the 1.0
+database the script buffered 32 drivers; why the first swap did not mark
+nets there was not read.
+
+With the two edits of ``runs/probes/drive_rule_remedy.patch`` (a new
+placement estimate before each ``insert_buffer``, and the incremental
+global route opened before the first edit, since with it opened after
+the buffers the next ``global_route -end_incremental`` ended on a
+segmentation fault), the drive step ran on a scratch copy of B0's
+global route (flow variant ``b0probe`` in the build folder, 4 threads,
+global route laid again from the tree database of B0-D):
+
+========================================  ==================  ==================
+figure, drive step after global route     run B0-D            with the remedy
+========================================  ==================  ==================
+drivers flagged at 1.10 ns                118                 118
+resized                                   62                  55
+buffered with buf_4                       0 (EST-0104)        63
+still over the rule                       55                  0
+setup, slow corner                        -0.111 ns, total    -0.108 ns, total
+                                          -1.011 ns           -0.706 ns
+hold, fast corner                         -0.023 ns, total    -0.038 ns, total
+                                          -0.094 ns           -0.196 ns
+========================================  ==================  ==================
+
+The four drivers that reached the round after detailed routing without a
+stronger size (``_55010_``, ``_65088_``, ``_65279_``, ``_73922_``) are among
+the 63 buffered. The remedy was judged at global route only: it was not
+routed in detail, and the layout of release 1.2 keeps the drive step of
+run B0-B, since the edit changes every stage from the drive step on.
 
 After detailed routing, with sign-off's extraction rules at the slow
 corner, nine signal drivers of that route were over the 1.5 ns of 1.0's

@@ -207,6 +207,12 @@ pins, and its ``repair_design`` inserted three fanout buffers on nets that
 had no parasitics yet in its session (``fanout17749`` and ``fanout17751``
 came out at about 500 fF against 300). That round came out worse than it
 went in (setup -0.114 ns against +0.040 ns, 28 slew and 6 load misses).
+The cause of EST-0104 was traced later: each ``replace_cell`` that the rule
+tries before it buffers leaves nets marked for a new estimate, and
+``insert_buffer`` refuses to start while any is marked. With a new estimate
+before each buffer, the rule buffers 63 drivers on B0's global route and
+leaves none over it (runs/b0_slew_test_set.rst, On stepping B0); the layout
+of release 1.2 does not carry that edit.
 
 Run B0-C: the round after detailed routing anew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,6 +379,24 @@ the B0-D figures written to runs/signoff.csv and only own rows in
 applicable: levels``: nothing open, the record compared, and both freeze
 faults caught on copies of the build.
 
+Timing views, one corner a session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block's timing view written with several corners loaded takes the slow
+corner's clock-to-output into the fast view, which hides hold misses at
+the top. ``mk/views.mk`` writes each Liberty view in a session of its own
+that reads only that corner's cells (``flow/views_liberty.tcl``). The
+committed views show it: the first clock-to-output entry of
+``llr_tvalid`` reads
+
+=================  =========  =========  =========  ==========  ==========
+views              slow       typ        fast       test slow   test fast
+=================  =========  =========  =========  ==========  ==========
+1.0 (``views/``)   2.997 ns   1.857 ns   1.236 ns   3.048 ns    1.256 ns
+1.1 (``eco1/``)    2.997 ns   1.857 ns   1.236 ns   3.048 ns    1.256 ns
+1.2 (``b0/``)      4.069 ns   2.514 ns   1.673 ns   4.121 ns    1.693 ns
+=================  =========  =========  =========  ==========  ==========
+
 Rebuild from a clean clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -442,8 +466,36 @@ at the windows' centres. The window from (1194.88, 625.06) has 19.9 % of
 its area in the L, so even a layer drawn solid there would leave it under
 the 25 % minimum: only the chip, which fills the notch, can meet it. The
 second Activ window, from (800.00, 625.06), has 59.5 % of its area in the
-L and would need 42 % of Activ there against the block's 39.67 %; denser
-Activ filler near the notch might meet it, which we did not try.
+L. ``runs/probes/activ_window.py`` (read-only, on the GDS of run B0-D)
+reads in it:
+
+===============================================  ==============
+figure, Activ window from (800.00, 625.06)       B0-D
+===============================================  ==============
+Activ in cells                                   136,997 um2
+Activ filler                                     21,367 um2
+together, share of the 800 um window             24.74 % (25 %)
+short of AFil.g2                                 1,637 um2
+area that ``flow/activ_fill.py`` leaves free     32,095 um2
+filler share of that free area                   66.6 %
+cells touching the window                        25,754 decap_4, 3,703 fill_4,
+                                                 2,235 fill_2, 2,718 fill_1
+===============================================  ==============
+
+Denser filler cannot close it. At the kit's widest filler box (5.0 um,
+AFil.a) and its spacing (1.0 um, AFil.b), a square grid covers 69.4 % of
+open ground, so the free area could hold at most about 22,290 um2 of
+filler, still about 720 um2 short. Two variants of the filler were run on
+a scratch copy of the GDS without its filler: boxes down to 1.0 um
+(AFil.a1) added none in the window, and a clearance of 2 um round the
+SRAMs instead of their 10 by 5 um halo added 25,081 um2 over the block
+but none in this window, where no SRAM stands (21,270 um2 there). What
+could close it is the 3,703 ``sg13g2_fill_4`` in the window: they stand
+in the sites of the decaps that the decap step takes out again for the
+round after detailed routing, and ``sg13g2_decap_4`` carries 3.54 um2 of
+Activ against 2.49 um2 for ``sg13g2_fill_4`` in the kit's layout, up to
+about 3,880 um2 more. That is a change to the final database (a decap
+where the round left a fill_4 site), which release 1.2 does not make.
 
 Not done or not checked
 -----------------------
@@ -453,14 +505,15 @@ Not done or not checked
   that are not kept; the figures are those that the round's own report
   and the sign-off of B0-B repeat. The trials of the tree step (the first
   three lines of the insertion table) likewise.
-- The cause of EST-0104 in ``insert_buffer`` on the B0 database, and why
-  the router's own check misses the spacing markers of the trunk net under
-  its rule, were not traced.
+- Why the router's own check misses the spacing markers of the trunk net
+  under its rule was not traced. The cause of EST-0104 was traced, and the
+  remedy judged at global route only (runs/b0_slew_test_set.rst); it is
+  not in the layout of 1.2.
 - The four slow drivers without a stronger size (1.60 to 1.96 ns at the
   slow corner) stay; the kit's limit is 2.507 ns and sign-off's slew and
   load pass.
-- The second Activ density window (59.5 % in the L) was not tried with
-  denser Activ filler.
+- Decaps in the 3,703 ``sg13g2_fill_4`` sites of the second Activ window
+  (Density, above) were not tried, since they change the final database.
 - ``flow/cts_post_b0.tcl`` repeats the repair and report part of
   ``flow/cts_post.tcl``, which stays as it is so that release 1.0 keeps its
   stage keys, and the two sizing loops of ``flow/clock_sizing.tcl`` share

@@ -231,15 +231,23 @@ Release 1.2 (stepping B0, run B0-D), each own target with its row in
   window by its whole area, and the windows that reach into the notch of
   the L fail (two of Activ, one each of Metal1 to Metal5). The north-east
   one has only 19.9 % of its area in the L, so only the chip, which fills
-  the notch, can meet it; the second Activ window (59.5 % in the L) might
-  be met by denser Activ filler near the notch, which we did not try. `make
-  b0-density-probe` fails on these windows alone.
+  the notch, can meet it. The second Activ window (59.5 % in the L) is
+  1,637 um2 short (24.74 % against 25 %); its free area cannot hold that
+  much more filler under the kit's filler rules, and decaps in place of
+  its 3,703 `sg13g2_fill_4`, a change of the final database, were not
+  tried (`runs/b0_stepping.rst`, Density). `make b0-density-probe` fails
+  on these windows alone.
 - Drive rule at global route (own target): it resizes but cannot buffer,
-  since `insert_buffer` stops with EST-0104 on the B0 database (a fault of
-  the installed OpenROAD that we did not trace), so four slow drivers
-  without a stronger size (1.60 to 1.96 ns, under the kit's 2.507 ns) and
-  eight load misses reached the round after detailed routing. That round
-  inserts no buffer for slew, load or fanout; it sizes and moves.
+  since `insert_buffer` stops with EST-0104 on the B0 database, so four
+  slow drivers without a stronger size (1.60 to 1.96 ns, under the kit's
+  2.507 ns) and eight load misses reached the round after detailed
+  routing. That round inserts no buffer for slew, load or fanout; it sizes
+  and moves. The cause is traced: each cell swap that the rule tries
+  before it buffers leaves nets marked for a new estimate, which
+  `insert_buffer` refuses. With a new estimate before each buffer
+  (`runs/probes/drive_rule_remedy.patch`) the rule buffered 63 drivers
+  and left none over it on a scratch copy of B0's global route
+  (`runs/b0_slew_test_set.rst`); the layout of 1.2 does not carry it.
 - The trunk net `clk_trunk_net_1_16842` is laid again on the default rule
   by the round after detailed routing: with the trunk's rule of double
   width and spacing, detailed routing left 66 spacing markers along it
@@ -279,7 +287,7 @@ Releases 1.0 and 1.1:
 | `scripts/` | own checks: utilization, floorplan rules, stage report, scan shift, reset, electromigration, update loop, clone list, hand-off SDCs, metal-only change |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, constraints, floorplan, verification, own checks, review table, integration note, release notes |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table and a record of each run that decided something; in `runs/probes/` the read-only probe scripts and the patch that the records cite |
 | `views/` | the committed text views of the hand-off of 1.0 (LEF, Liberty, SDC, pins, chains, clones, spares, stages) and the MD5 of the others; those of 1.1 in `views/eco1/`, of 1.2 in `views/b0/` |
 | `tests/faults/` | the faults that the sign-off plants to show the project's tests failing |
 
