@@ -494,8 +494,12 @@ could close it is the 3,703 ``sg13g2_fill_4`` in the window: they stand
 in the sites of the decaps that the decap step takes out again for the
 round after detailed routing, and ``sg13g2_decap_4`` carries 3.54 um2 of
 Activ against 2.49 um2 for ``sg13g2_fill_4`` in the kit's layout, up to
-about 3,880 um2 more. That is a change to the final database (a decap
-where the round left a fill_4 site), which release 1.2 does not make.
+about 3,880 um2 more. In the GDS of B0-D, 3,676 fill_4 lie wholly in the
+window, and the Metal1 fill of the final stage comes within 0.18 um of the
+interior of 3,655 of them (signal wires start on Metal2), where the
+decap's own Metal1 stands. So the decaps would have to go into those
+sites after the round and before the metal fill: a change to the final
+database and its fill, which release 1.2 does not make.
 
 Not done or not checked
 -----------------------

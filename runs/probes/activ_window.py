@@ -3,7 +3,8 @@
 Read-only measurement for runs/b0_stepping.rst (Density). For the window whose
 lower-left corner is given (the deck's marker), it prints the window's share
 inside the outline of the L, the Activ and Activ:filler area in it against the
-25 % of AFil.g2, and the filler and decap cells that touch it. With a scratch GDS path
+25 % of AFil.g2, and the filler and decap cells that touch it, and how many fill_4 sites
+have room for a decap_4 under the Metal1 wires and fill. With a scratch GDS path
 as third argument it also strips the filler into that copy and runs the steps
 of flow/activ_fill.py on it with one added line, which prints the free area
 that the filler may use inside the window. Nothing in the build is written.
@@ -53,6 +54,32 @@ def window_figures(gds_path, x0, y0):
             counts[name] = counts.get(name, 0) + 1
     print("activ-window: filler and decap cells touching the window: "
           + ", ".join(f"{counts[name]} {name}" for name in sorted(counts)))
+
+    # A fill_4 site could take a decap_4 (same size, Metal1 inside) only where no Metal1 of the top cell
+    # (rails, any wire) nor Metal1 fill comes within 0.18 um of the cell's inside, its rails left out.
+    metal1 = layout.find_layer(8, 0)
+    fill4 = layout.cell("sg13g2_fill_4")
+    if metal1 is None or metal1 < 0 or fill4 is None:
+        sys.exit("activ-window: FAIL, no Metal1 or no sg13g2_fill_4 in the GDS")
+    blocking = db.Region(top.shapes(metal1))
+    metal1_fill = layout.find_layer(8, 22)
+    if metal1_fill is not None and metal1_fill >= 0:
+        blocking += db.Region(top.begin_shapes_rec(metal1_fill))
+    blocking.merge()
+    rails = fill4.bbox_per_layer(metal1)
+    inside = clear = 0
+    for instance in top.each_inst():
+        if instance.cell_index != fill4.cell_index():
+            continue
+        box = rails.transformed(instance.trans)
+        if not (window.contains(box.p1) and window.contains(box.p2)):
+            continue
+        inside += 1
+        interior = db.Box(box.left - round(0.18 / dbu), box.bottom + round(0.44 / dbu),
+                          box.right + round(0.18 / dbu), box.top - round(0.44 / dbu))
+        if (db.Region(interior) & blocking).is_empty():
+            clear += 1
+    print(f"activ-window: {inside} sg13g2_fill_4 wholly in the window, {clear} clear of Metal1 wires and fill")
 
 
 def free_area(gds_path, scratch_path, x0, y0):
