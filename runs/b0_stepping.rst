@@ -434,9 +434,50 @@ The routed, ECO, filled and final databases, the final DEF and the netlist
 of all three levels in the clone have the same MD5 as in the working build
 (``5_4_routed.odb``, ``5_route.odb``, ``6_1_fill.odb``, ``6_final.odb``,
 ``6_final.def``, ``6_final.v``), and ``make b0-views-manifest-check`` in
-the clone passes against the committed views of 1.2. This is a rebuild of
-the three levels from a clean clone, but in three calls on a clone that
-moved with the commits, not one ``make signoff`` on one commit.
+the clone passes against the committed views of 1.2. This was a rebuild
+of the three levels from a clean clone, but in three calls on a clone that
+moved with the commits, not one ``make signoff`` on one commit; the next
+section gives the rebuild in one command.
+
+Rebuild of the three levels in one command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` now builds the B0 layout and its views in the background
+beside releases 1.0 and 1.1, since B0 reads nothing of the 1.0 build, and
+signs off B0 once both are done (its [frozen] table reads the 1.0 final
+database). A fresh clone of commit 90cb9ca next to the locked limits,
+with an empty build folder, an empty HOME, a bare PATH and 8 threads a
+flow, ran one ``make signoff`` from 00:48 to 04:09 UTC (12,028 s), on a
+machine that also ran probes and one CI run beside it:
+
+- ``SIGNOFF PASS dmap: 32 passed; not applicable: frozen, levels`` and
+  ``make signoff-dmap: every part passed``;
+- ``SIGNOFF PASS dmap_eco1: 33 passed; not applicable: levels`` and
+  ``make signoff-eco1: every part passed``;
+- the B0 layout and views built after 8,479 s (detailed routing
+  3,586 s, the round after it 1,051 s);
+- ``SIGNOFF PASS dmap_b0: 33 passed; not applicable: levels``, the record
+  check comparing its figures with runs/signoff.csv;
+- on B0 the own checks of 1.0 (scan shift on eight chains, reset on RTL
+  and netlist, electromigration, update loop +0.494 ns and +0.527 ns,
+  stage report, 16 floorplan rules, utilization 56.49 %, clone list,
+  hand-off SDCs within 0.005 ns) and the LEF pins against 1.0 pass;
+  ``make skew-check`` and the density probe fail on the own targets with
+  the figures of this record (+0.863 ns, 17,278 pairs; the six window
+  markers and the TopMetal2 minimum, which is allowed), so the command
+  ended with ``make signoff: FAIL, see above``.
+
+In the clone, the routed, ECO, filled and final databases, the final DEF
+and the netlist of ``dmap``, ``dmap_eco1`` and ``dmap_b0`` have the MD5
+of the working build, and ``make views-manifest-check``, ``make
+eco1-views-manifest-check`` and ``make b0-views-manifest-check`` pass
+against the committed views. The record check passed for each level (17
+of 17 recorded items), and of the 107 figures in the sign-off reports of
+``dmap_eco1`` and ``dmap_b0`` all but the bench's run time equal those of
+the working build (that of ``dmap`` in the working build had been
+overwritten by a stopped run, so its figures were compared by the record
+check alone). The later commits change records, the
+pending reasons and the probe scripts, none of which a stage reads.
 
 Density
 ~~~~~~~

@@ -235,3 +235,16 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router, sign-off's routing check and KLayout deck)
      - 40,490 as sign-off counts them
      - 555,304 cells, 745,444 SRAM
+   * - Release 1.2 rebuild
+     - 90cb9ca, clean clone
+     - the three levels by one ``make signoff`` (12,028 s), SIGNOFF PASS
+       for ``dmap`` (32), ``dmap_eco1`` (33) and ``dmap_b0`` (33, record
+       compared); same databases and views; B0's skew check and density
+       probe fail on the own targets
+     - +0.154 (sign-off, B0)
+     - 0
+     - +0.043 (sign-off, B0)
+     - 0
+     - 0 (router, sign-off's routing check and KLayout deck)
+     - 40,490 as sign-off counts them (B0)
+     - 555,304 cells, 745,444 SRAM (B0)

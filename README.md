@@ -27,18 +27,22 @@ faults caught (33 passed). Its own targets for clock insertion,
 register-pair skew, the kit's density windows that reach into the notch
 and a drive rule at global route that buffers are not met (Open, below). `make signoff-b0`
 therefore ends with `FAIL, see above` from `make skew-check` and the
-density probe, although the sign-off passes. A clean clone next to the
-locked limits, with an empty HOME, rebuilt all three levels in three calls
-as the commits of this release landed (`runs/b0_stepping.rst`, Rebuild from
-a clean clone): `SIGNOFF PASS dmap: 32 passed` and `SIGNOFF PASS
-dmap_eco1: 33 passed` with every own check passing, and on commit 8e9f7ff
-`SIGNOFF PASS dmap_b0: 33 passed` with the recorded figures compared; every
-database, DEF and netlist of the three levels has the MD5 of this build.
-The figures of release 1.2 below come from the sign-off of run B0-D at
-commit 82771d3, which that clone repeated to the last digit.
-CI passes in a clean clone with an empty HOME at 8ccb286 (1,034 s, "ci: 7
-passed, 0 failed", the lock, design and bench of `dmap_b0` among them) and
-at 8e9f7ff (1,113 s); later commits change only documents.
+density probe, although the sign-off passes. A clean clone of commit
+90cb9ca next to the locked limits, with an empty HOME and a bare PATH,
+rebuilt all three levels with one `make signoff` in 12,028 s
+(`runs/b0_stepping.rst`, Rebuild of the three levels in one command):
+`SIGNOFF PASS dmap: 32 passed`, `SIGNOFF PASS dmap_eco1: 33 passed` and
+`SIGNOFF PASS dmap_b0: 33 passed` with the recorded figures compared,
+every own check of 1.0 passing on all three layouts, and on B0 the skew
+check and the density probe failing on the own targets as above, so the
+command ends with `make signoff: FAIL, see above`. Every database, DEF and
+netlist of the three levels has the MD5 of this build, and the three views
+manifests pass. The figures of release 1.2 below come from the sign-off of
+run B0-D at commit 82771d3, which that clone repeated to the last digit.
+CI passes in a clean clone with an empty HOME at 1ac5720 (1,269 s, "ci: 7
+passed, 0 failed", the lock, design and bench of `dmap_b0` among them,
+run while the rebuild above loaded the machine) and at 8ccb286 (1,034 s);
+later commits change only records, documents and the probe scripts.
 
 Release 1.1 is **signed off** (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
@@ -312,7 +316,7 @@ signoff/dmap_eco1.toml` (release 1.1) or `signoff run signoff/dmap.toml`
 | `make eco` | the ECO round on the routed database (`flow/eco.tcl`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF of the L, Liberty a corner and a test-mode view, netlist, SPEF a corner, a stand-alone SDC for each mode and corner, pin table, scan chains, clone list, spare list, stage report |
 | `make views-commit` | copy the text views into `views/` with the MD5 of the GDS, netlist and SPEF |
-| `make signoff` | every result of the three levels from the RTL: `make signoff-dmap` (release 1.0: the flow to GDS, the views, `signoff run`, the own checks, the stage report, the floorplan rules, the routed utilization, the clone list, the hand-off SDCs and the metal-only check), `make signoff-eco1` (release 1.1: the change, its views, `signoff run signoff/dmap_eco1.toml` and the same own checks on the changed layout), then `make signoff-b0` (release 1.2) |
+| `make signoff` | every result of the three levels from the RTL: `make signoff-dmap` (release 1.0: the flow to GDS, the views, `signoff run`, the own checks, the stage report, the floorplan rules, the routed utilization, the clone list, the hand-off SDCs and the metal-only check), `make signoff-eco1` (release 1.1: the change, its views, `signoff run signoff/dmap_eco1.toml` and the same own checks on the changed layout), then `make signoff-b0` (release 1.2); the B0 layout and views are built in the background beside the first two (log `build/logs/b0_layout.log`) |
 | `make eco1-sources` | the RTL, model, bench and vectors of 1.1 in `build/eco1/src`, from the patches in `eco/` |
 | `make eco1-layout` | ECO 1 on the final database of 1.0 (`flow/eco1.tcl`) and the flow's finishing steps, in the flow variant `eco1` |
 | `make eco1-views`, `make eco1-views-commit` | the views of 1.1 in `build/eco1/views`, and their copy into `views/eco1/` |
