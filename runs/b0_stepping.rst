@@ -476,7 +476,11 @@ of 17 recorded items), and of the 107 figures in the sign-off reports of
 ``dmap_eco1`` and ``dmap_b0`` all but the bench's run time equal those of
 the working build (that of ``dmap`` in the working build had been
 overwritten by a stopped run, so its figures were compared by the record
-check alone). The later commits change records, the
+check alone). Fast-forwarded to commit b294628 (records only), the clone
+then gave ``signoff run signoff/dmap_b0.toml -j 8 --release``: ``SIGNOFF
+PASS dmap_b0: 33 passed; not applicable: levels`` (04:23 to 04:53 UTC),
+nothing open with the pending reasons of that commit, both freeze faults
+caught. The later commits change records, the
 pending reasons and the probe scripts, none of which a stage reads.
 
 Density

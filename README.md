@@ -37,7 +37,8 @@ every own check of 1.0 passing on all three layouts, and on B0 the skew
 check and the density probe failing on the own targets as above, so the
 command ends with `make signoff: FAIL, see above`. Every database, DEF and
 netlist of the three levels has the MD5 of this build, and the three views
-manifests pass. The figures of release 1.2 below come from the sign-off of
+manifests pass; `signoff run signoff/dmap_b0.toml --release` in that
+clone at b294628 passes with nothing open. The figures of release 1.2 below come from the sign-off of
 run B0-D at commit 82771d3, which that clone repeated to the last digit.
 CI passes in a clean clone with an empty HOME at 1ac5720 (1,269 s, "ci: 7
 passed, 0 failed", the lock, design and bench of `dmap_b0` among them,
@@ -150,7 +151,9 @@ channel and three bands of the corridor have a branch of their own.
   and the GDS, seen by sign-off through per-corner extraction rules, and
   compared with no fill (`make b0-nofill-compare`); the views of 1.2 with
   the LEF pins of 1.0 and the hand-off SDC check; the own checks of 1.0 on
-  the B0 layout; CI runs the lock, design and bench of `dmap_b0`.
+  the B0 layout; CI runs the lock, design and bench of `dmap_b0`; the
+  rebuild of the three levels from a clean clone by one `make signoff`,
+  with identical databases and views.
 - Open: see below.
 
 ## Release 1.1
