@@ -40,10 +40,10 @@ netlist of the three levels has the MD5 of this build, and the three views
 manifests pass; `signoff run signoff/dmap_b0.toml --release` in that
 clone at b294628 passes with nothing open. The figures of release 1.2 below come from the sign-off of
 run B0-D at commit 82771d3, which that clone repeated to the last digit.
-CI passes in a clean clone with an empty HOME at 1ac5720 (1,269 s, "ci: 7
-passed, 0 failed", the lock, design and bench of `dmap_b0` among them,
-run while the rebuild above loaded the machine) and at 8ccb286 (1,034 s);
-later commits change only records, documents and the probe scripts.
+CI passes in a clean clone with an empty HOME at aedb7ce (1,142 s, "ci: 7
+passed, 0 failed", the lock, design and bench of `dmap_b0` among them) and
+at 1ac5720 (1,269 s, while the rebuild above loaded the machine); the
+later commit changes only this README.
 
 Release 1.1 is **signed off** (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
