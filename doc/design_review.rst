@@ -63,15 +63,17 @@ Pipeline and area
        merge.
      - Stage report.
    * - DR-9
-     - The limit ``cells = 62000`` lets the synthesized netlist reach 1.5 times
-       that, three times the planned 31,000.
+     - The limit ``cells`` must be the planned size: the size check already
+       lets the synthesized netlist hold 1.5 times it, so a limit above the
+       plan would pass a netlist far beyond it.
      - high
-     - Not changed. The key is a ceiling on the synthesized netlist, set at
-       twice the estimate because synthesis settings alone move the count by
-       half. The planned size is held by the placed-cell count and the choice
-       of LANES.
-     - Placed-cell count at the first placement, recorded in runs/ with the
-       LANES decision.
+     - The limit is ``cells = 31000``, the planned 31,000 placed cells, in
+       the limits of all three levels; the size check's bar is 46,500
+       synthesized cells. The planned size is also held by the placed-cell
+       count and the choice of LANES.
+     - Size check of each level on the synthesized netlist it signed off
+       with (runs/cells_limit.rst); placed-cell count at the first
+       placement, recorded in runs/ with the LANES decision.
    * - DR-12
      - About 3,000 scan flops alone are 190,000 um2, so 380,000 um2 of cells
        was low, and a 150 um channel would run at 63 to 88 % density.

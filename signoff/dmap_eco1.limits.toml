@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                    # ceiling: twice the planned 31,000 placed cells
+cells = 31000                    # planned size; the synthesized netlist may hold 1.5 times that
 
 [limits]
 ir_drop_pct = 3.0                # static drop per rail
