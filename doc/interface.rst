@@ -3,7 +3,7 @@ Ellijay-DMAP interface
 
 This is what is seen at the ports and registers of ``dmap``, and the outcome
 wherever two requests can meet. It is written to verify from. The function
-itself is in the specification (specification.rst).
+itself is in the Ellijay-DMAP specification.
 
 Ports
 -----
@@ -42,10 +42,11 @@ every cycle in which valid is high at the clock edge.
 
 - Symbol beats must be at least two cycles apart. Every beat is counted at
   the input, in ``CNT_IN`` when accepted or in ``CNT_DROP`` when dropped.
-- A beat is dropped at the input when it follows the previous beat after one
-  cycle, while the core is not configured, and during a fill. A symbol that
-  an init request flushes later is counted in ``CNT_DROP`` as well, so
-  ``CNT_IN + CNT_DROP`` exceeds the beats sent by the number flushed.
+- A beat is dropped at the input when it follows the previous accepted beat
+  after one cycle, while the core is not configured, and during a fill. A
+  symbol that an init request flushes later is counted in ``CNT_DROP`` as
+  well, so ``CNT_IN + CNT_DROP`` exceeds the beats sent by the number
+  flushed.
 - While ``rst_n`` is low, beats are ignored and not counted.
 - ``llr_tdata`` holds the last beat's value between beats, and is zero after
   the core reset until the first beat.
@@ -61,7 +62,7 @@ Register ring
 The ring is byte-wide and runs on ``ring_clk``. The node forwards every byte
 it receives one cycle later, changed as described below. A packet is three
 bytes on three consecutive cycles with ``ring_in_valid`` high; a cycle with
-valid low ends a packet.
+valid low ends a packet. A fourth byte in a row starts the next packet.
 
 ====  ===================================================================
 byte  content
@@ -86,7 +87,8 @@ byte  content
 Registers
 ~~~~~~~~~
 
-Addresses not listed read 0 and ignore writes. Multi-byte fields are
+Addresses not listed read 0 and ignore writes. Bits that a register does not
+define read 0 and ignore writes, and CONTROL reads 0. Multi-byte fields are
 little-endian. Reset values apply at ``ring_rst_n``.
 
 =======  ===============  ====  =======  ===========================================
@@ -95,7 +97,10 @@ address  name             acc   reset    function
 0x00     ID               RO    0x4D     block identifier
 0x01     CONTROL          WO    0        bit 0 APPLY, 1 INIT, 2 SNAPSHOT, 3 TABLE_READ
 0x02     STATUS           RO    -        bit 0 apply busy, 1 init busy, 2 snapshot
-                                         busy, 3 table read busy, 4 core configured
+                                         busy, 3 table read busy, 4 core configured;
+                                         bit 0 also during the ring's own apply;
+                                         bit 1 also while any fill is pending or
+                                         running
 0x03     SHIFT            RW    4        bits 2:0, a write of 0 or 1 stores 2
 0x04     THRESHOLD_LO     RW    0x7A     THRESHOLD[7:0]
 0x05     THRESHOLD_HI     RW    0x03     bits 3:0 THRESHOLD[11:8]
@@ -129,13 +134,16 @@ after the current one.
 - APPLY copies the setting registers to the core at a slot boundary. It is
   busy from the write until the core's acknowledge has returned to the ring.
 - INIT starts a fill. It is busy from the write until the fill has ended and
-  the core's init-busy level has reached the ring.
+  the core's init-busy level has reached the ring. An INIT written while init
+  is busy gets a fill that starts after the write, either a restart of the
+  running fill or a fill of its own after it.
 - SNAPSHOT copies the three counters, taken in one core cycle, into CNT_IN,
   CNT_OUT and CNT_DROP.
 - TABLE_READ reads the point TABLE_POINT of context TABLE_CONTEXT into
   TABLE_DATA. The core serves it in a write cycle in which no write-back and
   no fill write is due, so under continuous full-rate traffic it waits for a
-  gap.
+  gap. It takes TABLE_CONTEXT and TABLE_POINT when it starts, at the CONTROL
+  write unless another read is still being served.
 
 The read registers CNT_* and TABLE_DATA change only when their request ends.
 
@@ -152,8 +160,15 @@ lookup and write-back                read in the first cycle of a slot, write in
 table read-back and traffic          served only in a free write cycle
 init request and traffic             symbols from the input register through the
                                      context unit are dropped, the pending
-                                     write-back and bypass are cancelled
-init request or apply during a fill  the fill restarts at context 0
+                                     write-back and bypass are cancelled. An
+                                     init acts in one core cycle. The beat
+                                     taken at its start is dropped at the
+                                     input, and the lookup and write-back due
+                                     at its end are cancelled.
+apply, or an INIT with no other      the fill restarts at context 0
+INIT outstanding, during a fill
+an INIT while another is             a fill of its own after that one
+outstanding
 apply and a symbol in flight         each symbol takes the old or the new value
                                      of each setting, read at its own stage
 apply in a gap, last symbol held     held symbol: old threshold, new shift and
@@ -187,6 +202,7 @@ return to idle before the ring leaves reset.
 - A core reset during a snapshot or table read makes the core acknowledge
   again after the reset, and the ring copies only on an acknowledge, so the
   result is never torn.
+- An INIT outstanding at a core reset is served by the fill that follows it.
 - No port accepts a transfer while the logic behind it is in reset. A reset
   ends two clock edges after its pin rises, when its synchronizer releases.
   The first ring cycle after that accepts a ring byte. Symbol beats on the

@@ -157,6 +157,8 @@ four broadcast magnitudes by sign and swap. A fill takes 256 slots (3.77 us).
   context unit, including the held symbol. The flushed symbols are dropped and
   counted, the pending write-back and bypass are cancelled, and the fill
   starts in the following slot.
+- An init acts in one core cycle. The beat taken at its start is dropped at
+  the input, and the lookup and write-back due at its end are cancelled.
 - An init request or an apply that arrives during a fill restarts the fill at
   context 0, with the magnitudes in force after the apply.
 - Symbols that arrive during a fill are dropped and counted.

@@ -225,12 +225,6 @@ Decisions where the documents are silent
   and expects them to be ignored, and the first access of a run or after a ring
   reset comes in the very next cycle. We read "a ring byte at once" in the
   interface specification (Resets) as counted from the end of that window.
-- A packet is never followed by a fourth byte in a row. Packets are separated
-  by one idle cycle.
-- CONTROL reads 0.
-- A beat is never sent one cycle after a dropped beat, because the
-  specification counts from the previous accepted beat and the interface
-  specification from the previous beat.
 - A nominal point with a sign bit set is the exact two's complement negative of
   its magnitude.
 - The core leaves reset through its own two-flop synchronizer, so a beat on
@@ -238,16 +232,11 @@ Decisions where the documents are silent
   and every later beat before the first accepted one counts in ``CNT_DROP``.
 - An init request stays busy for at least one fill (256 slots) from the write,
   and two for an init request remembered behind another.
-- A table read takes TABLE_CONTEXT and TABLE_POINT as they stand when it is
-  requested. A second one written while the first waits takes them as they
-  stand when it starts.
 - The re-apply after a core reset takes the ring registers as they stand when
   it starts. A register written while it waits for the core takes effect at
   the next apply.
 - A table read that a ring reset dropped is still served by the core, in its
   free write cycle, and a read requested after the reset runs after it.
-- Whether STATUS bit 1 covers the fill that follows a core reset is not
-  stated. The bench waits for the core to be configured and then for one fill.
 - In test mode the bench sends no symbol outside a reset or a fill and reads
   no table entry, because the LLRs and the read-back would come from the last
   word that each macro read. It raises and lowers ``scan_mode`` only with both
