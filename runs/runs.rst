@@ -248,3 +248,18 @@ says sign-off. Cells are placed standard cells without fill.
      - 0 (router, sign-off's routing check and KLayout deck)
      - 40,490 as sign-off counts them (B0)
      - 555,304 cells, 745,444 SRAM (B0)
+   * - Size limit of 31,000 cells
+     - 65af0e9, new machine, empty build
+     - size check of each level (32,668 / 32,830 / 31,871 counted cells
+       against 46,500, all pass), then the three levels by one ``make
+       signoff`` (13,040 s): SIGNOFF PASS for ``dmap`` (32), ``dmap_eco1``
+       (33) and ``dmap_b0`` (33), record compared, views manifests pass;
+       B0's skew check and density probe fail on the own targets
+       (runs/cells_limit.rst)
+     - +0.154 (sign-off, B0)
+     - 0
+     - +0.043 (sign-off, B0)
+     - 0
+     - 0 (router, sign-off's routing check and KLayout deck)
+     - 40,490 as sign-off counts them (B0)
+     - 555,304 cells, 745,444 SRAM (B0)

@@ -27,23 +27,29 @@ faults caught (33 passed). Its own targets for clock insertion,
 register-pair skew, the kit's density windows that reach into the notch
 and a drive rule at global route that buffers are not met (Open, below). `make signoff-b0`
 therefore ends with `FAIL, see above` from `make skew-check` and the
-density probe, although the sign-off passes. A clean clone of commit
-90cb9ca next to the locked limits, with an empty HOME and a bare PATH,
-rebuilt all three levels with one `make signoff` in 12,028 s
-(`runs/b0_stepping.rst`, Rebuild of the three levels in one command):
-`SIGNOFF PASS dmap: 32 passed`, `SIGNOFF PASS dmap_eco1: 33 passed` and
-`SIGNOFF PASS dmap_b0: 33 passed` with the recorded figures compared,
-every own check of 1.0 passing on all three layouts, and on B0 the skew
-check and the density probe failing on the own targets as above, so the
-command ends with `make signoff: FAIL, see above`. Every database, DEF and
-netlist of the three levels has the MD5 of this build, and the three views
-manifests pass; `signoff run signoff/dmap_b0.toml --release` in that
-clone at b294628 passes with nothing open. The figures of release 1.2 below come from the sign-off of
-run B0-D at commit 82771d3, which that clone repeated to the last digit.
-CI passes in a clean clone with an empty HOME at aedb7ce (1,142 s, "ci: 7
-passed, 0 failed", the lock, design and bench of `dmap_b0` among them) and
-at 1ac5720 (1,269 s, while the rebuild above loaded the machine); the
-later commit changes only this README.
+density probe, although the sign-off passes.
+
+The locked limits of all three levels hold `cells = 31000`, the planned
+size, and the size check passes on each level's synthesized netlist:
+32,668 (`dmap`), 32,830 (`dmap_eco1`) and 31,871 (`dmap_b0`) cells,
+buffers and ties aside, against at most 46,500 (`runs/cells_limit.rst`).
+On a new machine with an empty build folder, commit 65af0e9, next to the
+locked limits, rebuilt all three levels with one `make signoff` in
+13,040 s: `SIGNOFF PASS dmap: 32 passed`, `SIGNOFF PASS dmap_eco1: 33
+passed` and `SIGNOFF PASS dmap_b0: 33 passed`, with lock, size and the
+recorded figures compared in each, every own check of 1.0 passing on all
+three layouts, and on B0 the skew check and the density probe failing on
+the own targets as above, so the command ends with `make signoff: FAIL,
+see above`. Every figure of `runs/signoff.csv` came out equal to the six
+digits recorded, and the three views manifests pass. On that build,
+`signoff run --release` passes for all three levels with nothing open:
+`dmap` 32 passed with 12 of 12 faults caught, `dmap_eco1` and `dmap_b0`
+33 passed with 2 of 2 each.
+The figures of release 1.2 below come from the sign-off of run B0-D at
+commit 82771d3, which that rebuild repeated.
+CI passes in a clean clone with an empty HOME at f071d8d (1,342 s, "ci: 7
+passed, 0 failed", beside the rebuild); the later commits change
+documents and run records only.
 
 Release 1.1 is **signed off** (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
