@@ -150,33 +150,40 @@ The read registers CNT_* and TABLE_DATA change only when their request ends.
 Collisions
 ----------
 
-===================================  ===========================================
-requests that meet                   outcome
-===================================  ===========================================
-lookup of an entry with a pending    the lookup sees the written value: the bypass
-write-back of that entry             supplies it in the slot after, the SRAM later
-lookup and write-back                read in the first cycle of a slot, write in
-                                     the second, never together
-table read-back and traffic          served only in a free write cycle
-init request and traffic             symbols from the input register through the
-                                     context unit are dropped, the pending
-                                     write-back and bypass are cancelled. An
-                                     init acts in one core cycle. The beat
-                                     taken at its start is dropped at the
-                                     input, and the lookup and write-back due
-                                     at its end are cancelled.
-apply, or an INIT with no other      the fill restarts at context 0
-INIT outstanding, during a fill
-an INIT while another is             a fill of its own after that one
-outstanding
-apply and a symbol in flight         each symbol takes the old or the new value
-                                     of each setting, read at its own stage
-apply in a gap, last symbol held     held symbol: old threshold, new shift and
-                                     new scale; later symbols: all new
-snapshot and counting                all three counters from one core cycle
-two requests of the same kind        the second runs after the first
-requests of different kinds          independent, in any order
-===================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - lookup of an entry with a pending write-back of that entry
+     - the lookup sees the written value: the bypass supplies it in the slot
+       after, the SRAM later
+   * - lookup and write-back
+     - read in the first cycle of a slot, write in the second, never together
+   * - table read-back and traffic
+     - served only in a free write cycle
+   * - init request and traffic
+     - symbols from the input register through the context unit are dropped,
+       the pending write-back and bypass are cancelled. An init acts in one
+       core cycle. The beat taken at its start is dropped at the input, and the
+       lookup and write-back due at its end are cancelled.
+   * - apply, or an INIT with no other INIT outstanding, during a fill
+     - the fill restarts at context 0
+   * - an INIT while another is outstanding
+     - a fill of its own after that one
+   * - apply and a symbol in flight
+     - each symbol takes the old or the new value of each setting, read at its
+       own stage
+   * - apply in a gap, last symbol held
+     - held symbol: old threshold, new shift and new scale; later symbols: all
+       new
+   * - snapshot and counting
+     - all three counters from one core cycle
+   * - two requests of the same kind
+     - the second runs after the first
+   * - requests of different kinds
+     - independent, in any order
 
 Resets
 ------
@@ -225,38 +232,52 @@ address  name   acc   reset    function in release 1.1
                                stores 2, the read-back returns what is stored
 =======  =====  ====  =======  ================================================
 
-==============================  =======  ======================================
-case                            release  outcome
-==============================  =======  ======================================
-SHIFT written with 0            1.0      stores 2
-SHIFT written with 0            1.1      stores 0
-SHIFT written with 1            both     stores 2
-lookup of an entry after a      1.1      no write-back and no bypass, so the
-frozen symbol of that entry              lookup reads the entry as it stands
-apply from SHIFT 0 to another   1.1      each symbol takes the old or the new
-value, or back, in mid-burst             value; a symbol is frozen exactly when
-                                         its own value is 0, and every lookup
-                                         sees the writes of all earlier
-                                         symbols that were not frozen
-apply in a gap, last symbol     1.1      the held symbol takes the new SHIFT:
-held                                     frozen after an apply to 0, written
-                                         after an apply from 0
-init request while frozen       1.1      as in 1.0: the flush, the drops, the
-                                         cancelled write-back and the fill
-fill while frozen, after an     1.1      every fill write lands
-init request or a core reset
-``rst_n`` alone while frozen    1.1      as in 1.0; the re-apply takes SHIFT
-                                         0 from the ring, so the core is
-                                         frozen again on a freshly filled
-                                         table
-``ring_rst_n`` alone while      1.1      SHIFT reads 4, and the core stays
-frozen                                   frozen on its last applied settings
-                                         until the next apply
-table read-back while frozen    1.1      the entry as it stands; a frozen
-                                         symbol still takes its write cycle,
-                                         so under full-rate traffic the read
-                                         waits for a gap as in 1.0
-==============================  =======  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - case
+     - release
+     - outcome
+   * - SHIFT written with 0
+     - 1.0
+     - stores 2
+   * - SHIFT written with 0
+     - 1.1
+     - stores 0
+   * - SHIFT written with 1
+     - both
+     - stores 2
+   * - lookup of an entry after a frozen symbol of that entry
+     - 1.1
+     - no write-back and no bypass, so the lookup reads the entry as it stands
+   * - apply from SHIFT 0 to another value, or back, in mid-burst
+     - 1.1
+     - each symbol takes the old or the new value; a symbol is frozen exactly
+       when its own value is 0, and every lookup sees the writes of all earlier
+       symbols that were not frozen
+   * - apply in a gap, last symbol held
+     - 1.1
+     - the held symbol takes the new SHIFT: frozen after an apply to 0, written
+       after an apply from 0
+   * - init request while frozen
+     - 1.1
+     - as in 1.0: the flush, the drops, the cancelled write-back and the fill
+   * - fill while frozen, after an init request or a core reset
+     - 1.1
+     - every fill write lands
+   * - ``rst_n`` alone while frozen
+     - 1.1
+     - as in 1.0; the re-apply takes SHIFT 0 from the ring, so the core is
+       frozen again on a freshly filled table
+   * - ``ring_rst_n`` alone while frozen
+     - 1.1
+     - SHIFT reads 4, and the core stays frozen on its last applied settings
+       until the next apply
+   * - table read-back while frozen
+     - 1.1
+     - the entry as it stands; a frozen symbol still takes its write cycle, so
+       under full-rate traffic the read waits for a gap as in 1.0
 
 Test mode
 ---------
