@@ -47,9 +47,9 @@ digits recorded, and the three views manifests pass. On that build,
 33 passed with 2 of 2 each.
 The figures of release 1.2 below come from the sign-off of run B0-D at
 commit 82771d3, which that rebuild repeated.
-CI passes in a clean clone with an empty HOME at f071d8d (1,342 s, "ci: 7
-passed, 0 failed", beside the rebuild); the later commits change
-documents and run records only.
+CI passes in a clean clone with an empty HOME at c6153ed (844 s, "ci: 7
+passed, 0 failed") and at f071d8d (1,342 s, beside the rebuild); the later
+commits change documents only.
 
 Release 1.1 is **signed off** (below), on level
 `dmap_eco1`: release 1.0 with a learning freeze added by spare cells and
